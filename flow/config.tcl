@@ -256,6 +256,14 @@ set port_buffer        BUFx4_ASAP7_75t_L
 set port_buffer_inset  1.0
 set held_inputs        {scan_mode}
 set repeater_distance  60.0
+
+# Longest wire that repair leaves without a repeater, in um. In run C3 a
+# BUFx2 port buffer drove 189 um of routed wire, most of it on M6, to one
+# load in the statistics unit with 385 ps of slew at SS, and global-route
+# estimates had put it within the slew margin. Slew grows faster than
+# length, so at 100 um such a net stays under 385 x 100 / 189 = 204 ps,
+# inside the limit less the repair margin.
+set repair_wire_length 100.0
 set tie_ports          {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L}
 set tie_separation     1.0
 

@@ -78,7 +78,8 @@ set_max_fanout $max_fanout [current_design]
 # ==================================================================
 
 estimate_parasitics -global_routing
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+  -max_wire_length $repair_wire_length
 
 global_route -start_incremental
 detailed_placement
@@ -92,7 +93,8 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # Setup repair can take out buffers that the first pass put in for slew.
 # That pass can then split a critical net with a weak fanout buffer (-58
 # ps in run C3b), so setup and hold are repaired once more after it.
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
+  -max_wire_length $repair_wire_length
 repair_timing -setup -setup_margin $repair_setup_margin -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 

@@ -255,7 +255,7 @@ foreach port_name $held_inputs {
 # ==================================================================
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $repair_wire_length
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_repair_setup_margin -skip_pin_swap
