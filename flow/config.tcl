@@ -374,6 +374,23 @@ set route_setup_floor  -50.0
 set fill_cells  {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5}
 
 # ==================================================================
+# ECO
+# ==================================================================
+
+# The routed database is repaired on its own extraction, which matched
+# the sign-off slew and slack to the tenth of a ps on run C3. The margins
+# cover the new wires, which the repair only estimates.
+set eco_slew_margin  10
+set eco_cap_margin   10
+set eco_setup_margin 5
+set eco_hold_margin  2
+
+# A detailed route of the touched nets alone that runs longer than this,
+# in s, has lost its way, and the wires are all routed again on their
+# guides
+set eco_route_limit  2700
+
+# ==================================================================
 # Finish
 # ==================================================================
 

@@ -7,7 +7,7 @@ source flow/config.tcl
 set_thread_count $thread_count
 set start_time [clock seconds]
 
-read_db $route_dir/route.odb
+read_db $route_dir/eco.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
@@ -165,4 +165,74 @@ set hold_wns  [expr {1e12 * [sta::worst_slack_scene $fast min]}]
 
 puts [format "finish: setup wns %.1f ps tns %.0f ps at SS, hold wns %.1f ps at FF, extracted" \
   $setup_wns $setup_tns $hold_wns]
+
+# ==================================================================
+# Slew record
+# ==================================================================
+
+# Load pins within 10% of the 320 ps Liberty limit at SS, with their
+# nets, and every wire between a port and its port buffer or beyond it
+# that is longer than 100 um. The record shows whether long port wires
+# still come near the limit.
+set near_limit [expr {0.9 * 320.0}]
+set_max_transition $near_limit [current_design]
+sta::with_output_to_variable slew_text {
+  report_check_types -max_slew -violators
+}
+
+set stream [open $route_dir/slew_nets.rpt w]
+puts $stream "# Load pins over [format %.0f $near_limit] ps of slew at SS"
+puts $stream [format "%-40s %-30s %8s" pin net slew_ps]
+set near_count 0
+foreach line [split $slew_text "\n"] {
+  if {![regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+\s+\(VIOLATED\)} $line - pin_name slew]} continue
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  puts $stream [format "%-40s %-30s %8.1f" $pin_name [get_full_name $net] $slew]
+  incr near_count
+}
+if {$near_count != [regexp -all {\(VIOLATED\)} $slew_text]} {
+  error "finish: the slew report has lines that could not be read"
+}
+
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  lappend port_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach other [$inst getITerms] {
+      set other_net [$other getNet]
+      if {$other_net ne "NULL" && [$other_net getSigType] ni {POWER GROUND}} {
+        lappend port_nets [$other_net getName]
+      }
+    }
+  }
+}
+set port_nets [lsort -unique $port_nets]
+suppress_message GRT 240
+report_wire_length -net $port_nets -detailed_route -file $route_dir/port_wires.csv
+
+puts $stream ""
+puts $stream "# Port nets over 100 um of routed wire"
+puts $stream [format "%-40s %10s" net length_um]
+set long_count 0
+set wire_count 0
+set wire_stream [open $route_dir/port_wires.csv]
+foreach line [split [read $wire_stream] "\n"] {
+  if {![regexp {^drt: (\S+) ([0-9.]+)} $line - net_name length]} continue
+  incr wire_count
+  if {$length <= 100.0} continue
+  puts $stream [format "%-40s %10.1f" $net_name $length]
+  incr long_count
+}
+close $wire_stream
+close $stream
+if {$wire_count == 0} {
+  error "finish: no routed length read for the port nets"
+}
+
+puts "finish: $near_count load pins over [format %.0f $near_limit] ps at SS,\
+  $long_count of [llength $port_nets] port nets over 100 um, listed in slew_nets.rpt"
 puts "finish: runtime [expr {[clock seconds] - $start_time}] s"

@@ -11,11 +11,12 @@ OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit
 SDC ?= constraints/tenaya_dls_flow.sdc
 ROUTE_SDC := $(SDC) constraints/tenaya_dls_common.tcl
 
-.PHONY: cts grt route finish layout-image
+.PHONY: cts grt route eco finish layout-image
 
 cts:    $(ROUTE_DIR)/cts.odb
 grt:    $(ROUTE_DIR)/grt.odb
 route:  $(ROUTE_DIR)/route.odb
+eco:    $(ROUTE_DIR)/eco.odb
 finish: $(ROUTE_DIR)/final.odb
 layout-image: $(ROUTE_DIR)/final.png
 
@@ -29,6 +30,7 @@ layout-image: $(ROUTE_DIR)/final.png
 ROUTE_SECTIONS_cts    := |Design and kit|Placement|Clock tree|
 ROUTE_SECTIONS_grt    := |Design and kit|Placement|Clock tree|Global route|
 ROUTE_SECTIONS_route  := |Design and kit|Global route|Detailed route|
+ROUTE_SECTIONS_eco    := |Design and kit|Placement|Clock tree|Global route|Detailed route|ECO|Power grid|Finish|
 ROUTE_SECTIONS_finish := |Design and kit|Power grid|Clock tree|Finish|
 
 $(ROUTE_DIR)/settings/%.tcl: flow/config.tcl
@@ -67,7 +69,31 @@ $(ROUTE_DIR)/grt.odb: $(ROUTE_DIR)/cts.odb $(ROUTE_SDC) flow/grt.tcl \
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/grt.odb flow/drt.tcl $(ROUTE_DIR)/settings/route.tcl
 	$(call route_stage,drt,$@)
 
-$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/route.odb $(ROUTE_SDC) flow/finish.tcl \
+# The repair leaves eco.odb behind alone when there is nothing to repair.
+# Otherwise the touched nets are routed again. A route that fails on a
+# pin without access (DRT-1231) is tried once more with those pins'
+# nets, and a route that still fails, or runs past eco_route_limit,
+# routes every wire again on its guides.
+ECO_LIMIT = $$(awk '$$2 == "eco_route_limit" { print $$3 }' $(ROUTE_DIR)/settings/eco.tcl)
+ECO_ROUTE = timeout $(ECO_LIMIT) $(OPENROAD_RUN) flow/eco_route.tcl
+
+$(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/route.odb $(ROUTE_SDC) flow/eco.tcl flow/eco_route.tcl \
+                      $(ROUTE_DIR)/settings/eco.tcl
+	@rm -f $@ $(ROUTE_DIR)/eco_repaired.odb $(ROUTE_DIR)/eco_pins.txt $(ROUTE_DIR)/eco_route*.log
+	$(OPENROAD_RUN) flow/eco.tcl > $(ROUTE_DIR)/eco.log 2>&1 || (tail -20 $(ROUTE_DIR)/eco.log; exit 1)
+	@grep -E "^eco: " $(ROUTE_DIR)/eco.log
+	@if [ ! -f $@ ]; then \
+	  ECO_WIRES=touched $(ECO_ROUTE) > $(ROUTE_DIR)/eco_route1.log 2>&1 \
+	  || { grep -oE "Pin [^ ]+ does not have access point" $(ROUTE_DIR)/eco_route1.log \
+	         | awk '{ print $$2 }' > $(ROUTE_DIR)/eco_pins.txt; \
+	       [ -s $(ROUTE_DIR)/eco_pins.txt ] \
+	       && ECO_WIRES=touched $(ECO_ROUTE) > $(ROUTE_DIR)/eco_route2.log 2>&1; } \
+	  || ECO_WIRES=all $(OPENROAD_RUN) flow/eco_route.tcl > $(ROUTE_DIR)/eco_route3.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/eco_route3.log; exit 1; }; \
+	  grep -hE "^eco_route: " $(ROUTE_DIR)/eco_route*.log; \
+	fi
+
+$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/eco.odb $(ROUTE_SDC) flow/finish.tcl \
                         $(ROUTE_DIR)/settings/finish.tcl
 	$(call route_stage,finish,$@)
 

@@ -1,0 +1,192 @@
+# ------------------------------------------------------------------
+# eco.tcl
+# Repair of the routed database on extracted wires
+# ------------------------------------------------------------------
+
+source flow/config.tcl
+set_thread_count $thread_count
+set start_time [clock seconds]
+
+read_db $route_dir/route.odb
+
+set block [ord::get_db_block]
+
+# ==================================================================
+# Libraries
+# ==================================================================
+
+source $platform_dir/liberty_suppressions.tcl
+
+set flavours [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} [[$inst getMaster] getName] - flavour]} {
+    dict set flavours $flavour 1
+  }
+}
+foreach flavour $repair_flavours {
+  dict set flavours $flavour 1
+}
+
+define_corners {*}[dict keys $corners]
+dict for {corner process} $corners {
+  foreach flavour [dict keys $flavours] {
+    foreach pattern $lib_patterns {
+      set name [string map [list % [dict get $flavour_names $flavour] _SS_ _${process}_] $pattern]
+      read_liberty -corner $corner $lib_dir/$name
+    }
+  }
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# ==================================================================
+# Extracted timing
+# ==================================================================
+
+source $platform_dir/setRC.tcl
+dict for {layer resistance} $pdn_layer_resistance {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $route_dir/eco_start.spef
+
+# As in finish.tcl, the SPEF is read before the constraints and again
+# after them
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $route_dir/eco_start.spef
+}
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $route_dir/eco_start.spef
+}
+set_dont_use $dont_use_cells
+set_max_fanout $max_fanout [current_design]
+
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+set setup_wns [expr {1e12 * [sta::worst_slack_scene $slow max]}]
+set hold_wns  [expr {1e12 * [sta::worst_slack_scene $fast min]}]
+set slew_count [sta::max_slew_violation_count]
+set cap_count  [sta::max_capacitance_violation_count]
+puts [format "eco: before repair setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses" \
+  $setup_wns $hold_wns $slew_count $cap_count]
+
+# Nothing to repair: the routed database goes on unchanged
+if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_count == 0 && $cap_count == 0} {
+  file copy -force $route_dir/route.odb $route_dir/eco.odb
+  puts "eco: nothing to repair, route.odb copied unchanged"
+  puts "eco: runtime [expr {[clock seconds] - $start_time}] s"
+  exit
+}
+
+# ==================================================================
+# Repair
+# ==================================================================
+
+# Pins, places and cells of every signal net, to find the nets whose
+# wires no longer fit once the repair is done
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return [lsort $pins]
+}
+
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+set before_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# Only new and resized cells may move in legalization. The rest are
+# locked, so that their pins stay under their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]} continue
+  if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Every net whose pins changed, moved or were resized loses its wires
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [net_pins $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend touched $name
+}
+set removed 0
+dict for {name pins} $before_nets {
+  if {[$block findNet $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "eco: [llength $touched] nets to route again, $removed nets removed"
+
+global_route -end_incremental -congestion_report_file $route_dir/eco_congestion.rpt
+
+# ==================================================================
+# Fill
+# ==================================================================
+
+# Fill goes back before detailed routing, as in drt.tcl, so that the
+# router sees its M1 shapes
+set fill_masters {}
+foreach flavour [dict keys $flavours] {
+  foreach base $fill_cells {
+    lappend fill_masters ${base}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+
+write_db $route_dir/eco_repaired.odb
+
+set stream [open $route_dir/eco_nets.txt w]
+puts $stream [join $touched "\n"]
+close $stream
+
+puts "eco: runtime [expr {[clock seconds] - $start_time}] s"
