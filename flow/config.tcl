@@ -385,10 +385,10 @@ set eco_cap_margin   10
 set eco_setup_margin 5
 set eco_hold_margin  2
 
-# A detailed route of the touched nets alone that runs longer than this,
-# in s, has lost its way, and the wires are all routed again on their
-# guides
-set eco_route_limit  2700
+# A detailed route of the touched nets alone is stopped above this many
+# markers, three times the peak of a full route of the block (16,100 in
+# run C3), and every wire is then routed again on its guides
+set eco_marker_limit 50000
 
 # ==================================================================
 # Finish

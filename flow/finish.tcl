@@ -233,6 +233,55 @@ if {$wire_count == 0} {
   error "finish: no routed length read for the port nets"
 }
 
+# ==================================================================
+# Macro input drivers
+# ==================================================================
+
+# Hold repair on the macro inputs works only if its buffers stand at the
+# pins, so the distance from each macro input to its driver is listed
+set stream [open $route_dir/macro_inputs.rpt w]
+puts $stream [format "%-16s %-12s %-24s %-28s %8s" macro pin driver cell distance_um]
+set macro_pins 0
+set far_pins 0
+set total_distance 0.0
+set max_distance 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "finish: no shape for pin [$inst getName]/[[$iterm getMTerm] getName]"
+    }
+    set box [$driver getBBox]
+    set distance [expr {(abs($pin_x - ([$box xMin] + [$box xMax]) / 2.0)
+      + abs($pin_y - ([$box yMin] + [$box yMax]) / 2.0)) / $dbu}]
+    puts $stream [format "%-16s %-12s %-24s %-28s %8.1f" [$inst getName] \
+      [[$iterm getMTerm] getName] [$driver getName] [[$driver getMaster] getName] $distance]
+    incr macro_pins
+    set total_distance [expr {$total_distance + $distance}]
+    set max_distance [expr {max($max_distance, $distance)}]
+    if {$distance > 20.0} {
+      incr far_pins
+    }
+  }
+}
+close $stream
+if {$macro_pins == 0} {
+  error "finish: no macro input pins found"
+}
+puts [format "finish: %d macro input pins, driver %.1f um away on average, %.1f um at most, %d over 20 um" \
+  $macro_pins [expr {$total_distance / $macro_pins}] $max_distance $far_pins]
+
 puts "finish: $near_count load pins over [format %.0f $near_limit] ps at SS,\
   $long_count of [llength $port_nets] port nets over 100 um, listed in slew_nets.rpt"
 puts "finish: runtime [expr {[clock seconds] - $start_time}] s"

@@ -70,28 +70,16 @@ $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/grt.odb flow/drt.tcl $(ROUTE_DIR)/settings/
 	$(call route_stage,drt,$@)
 
 # The repair leaves eco.odb behind alone when there is nothing to repair.
-# Otherwise the touched nets are routed again. A route that fails on a
-# pin without access (DRT-1231) is tried once more with those pins'
-# nets, and a route that still fails, or runs past eco_route_limit,
-# routes every wire again on its guides.
-ECO_LIMIT = $$(awk '$$2 == "eco_route_limit" { print $$3 }' $(ROUTE_DIR)/settings/eco.tcl)
-ECO_ROUTE = timeout $(ECO_LIMIT) $(OPENROAD_RUN) flow/eco_route.tcl
+# Otherwise flow/eco_route.sh routes the touched nets, then those and the
+# nets of pins without access, then every wire on its guides.
+ECO_MARKER_LIMIT = $$(awk '$$2 == "eco_marker_limit" { print $$3 }' $(ROUTE_DIR)/settings/eco.tcl)
 
 $(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/route.odb $(ROUTE_SDC) flow/eco.tcl flow/eco_route.tcl \
-                      $(ROUTE_DIR)/settings/eco.tcl
-	@rm -f $@ $(ROUTE_DIR)/eco_repaired.odb $(ROUTE_DIR)/eco_pins.txt $(ROUTE_DIR)/eco_route*.log
+                      flow/eco_route.sh $(ROUTE_DIR)/settings/eco.tcl
+	@rm -f $@ $(ROUTE_DIR)/eco_repaired.odb $(ROUTE_DIR)/eco_failed.odb $(ROUTE_DIR)/eco_route*.log
 	$(OPENROAD_RUN) flow/eco.tcl > $(ROUTE_DIR)/eco.log 2>&1 || (tail -20 $(ROUTE_DIR)/eco.log; exit 1)
 	@grep -E "^eco: " $(ROUTE_DIR)/eco.log
-	@if [ ! -f $@ ]; then \
-	  ECO_WIRES=touched $(ECO_ROUTE) > $(ROUTE_DIR)/eco_route1.log 2>&1 \
-	  || { grep -oE "Pin [^ ]+ does not have access point" $(ROUTE_DIR)/eco_route1.log \
-	         | awk '{ print $$2 }' > $(ROUTE_DIR)/eco_pins.txt; \
-	       [ -s $(ROUTE_DIR)/eco_pins.txt ] \
-	       && ECO_WIRES=touched $(ECO_ROUTE) > $(ROUTE_DIR)/eco_route2.log 2>&1; } \
-	  || ECO_WIRES=all $(OPENROAD_RUN) flow/eco_route.tcl > $(ROUTE_DIR)/eco_route3.log 2>&1 \
-	  || { tail -20 $(ROUTE_DIR)/eco_route3.log; exit 1; }; \
-	  grep -hE "^eco_route: " $(ROUTE_DIR)/eco_route*.log; \
-	fi
+	@if [ ! -f $@ ]; then sh flow/eco_route.sh $(ROUTE_DIR) $(ECO_MARKER_LIMIT); fi
 
 $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/eco.odb $(ROUTE_SDC) flow/finish.tcl \
                         $(ROUTE_DIR)/settings/finish.tcl
