@@ -40,7 +40,8 @@ module tenaya_dls_tb;
   localparam logic [3:0] IR_BIST_RESULT = 4'h9;
   localparam logic [3:0] IR_BYPASS      = 4'hF;
 
-  localparam int FRONT_LATENCY = 6;
+  localparam int FRONT_LATENCY  = 6;
+  localparam int OUTPUT_CREDITS = 18;
 
   // ================================================================
   // Clocks, resets and the block
@@ -1466,6 +1467,24 @@ module tenaya_dls_tb;
     wait_case(200000);
     end_case(32'h0);
 
+    // Target records held from the first pixel at one group a row, so
+    // that every final pixel row starts with records of the block rows
+    // above still queued.
+    load_case("edge_4x11");
+    tgt_block = 1'b1;
+    start_case(1'b1, 32'h0);
+    last  = spix_sent;
+    still = 0;
+    while (still < 200) begin
+      @(posedge clk);
+      still = spix_sent == last ? still + 1 : 0;
+      last  = spix_sent;
+    end
+    $display("statistics held at %0d pixels with %0d target records held back", spix_sent, tgt_total - tgt_got);
+    tgt_block = 1'b0;
+    wait_case(50000);
+    end_case(32'h0);
+
     load_case("tall");
     start_case(1'b1, 32'h0);
     while (rout_got < 1) begin
@@ -1473,9 +1492,28 @@ module tenaya_dls_tb;
     end
     rout_block = 1'b1;
     repeat (600) @(posedge clk);
-    rout_block = 1'b0;
+    check_rout_burst();
     wait_case(200000);
     end_case(32'h0);
+  endtask
+
+  // After a long output stall the queue and the output register hold one
+  // record for each of the 18 credits, and they leave in consecutive cycles.
+  task automatic check_rout_burst();
+    int first;
+    int start;
+
+    first = rout_got;
+    rout_block = 1'b0;
+    start = cycle;
+    while (rout_got == first && cycle - start < 100) begin
+      @(posedge clk);
+    end
+    repeat (OUTPUT_CREDITS - 1) @(posedge clk);
+    if (rout_got - first != OUTPUT_CREDITS) begin
+      fail($sformatf("%0d output records in the %0d cycles after a long dma_rout stall, expected one a cycle",
+                     rout_got - first, OUTPUT_CREDITS));
+    end
   endtask
 
   // ================================================================
