@@ -52,3 +52,95 @@ gives 26 of 30 over all modules and 17 of 20 in control logic; the
 survivors are 0, 10, 29 and 30, and 95, 103 and 109. Mutants 95 and 103
 need a corrupted memory, which only ``make bist-sim`` provides, outside
 the sign-off bench.
+
+Survivors of run S-C3
+=====================
+
+The bench was extended, and the survivors of run S-C3 were then checked
+again on the frozen RTL. The answer to each is listed below.
+
+========  ===========================================  =========================================
+Mutant    Change                                       Answer
+========  ===========================================  =========================================
+0         ``stat_top.sv:245`` reservation row ``2'd2``  caught by ``test=stalls``, both seeds
+          read as ``2'd0``
+10        ``seq_issue.sv:85`` bit 4 of ``available``    caught by ``test=stalls``, both seeds
+          inverted
+29        ``eng_slot_input.sv:48`` bit 11 of the        equivalent, see below
+          ``delay_in`` load inverted
+109       ``eng_slot_input.sv:48`` ``convert_load``     equivalent, see below
+          inverted
+30        ``tdls_clock_gate.sv:13`` ``scan_en``         equivalent, see below
+          inverted at SE of ``u_cg_stat.u_icg``
+95, 103   ``bist_result.sv`` capture of macro 9, and    open, see below
+          failing address of macro 0 held at 0
+========  ===========================================  =========================================
+
+Mutant 0 checks the queue at the end of pixel row 4j instead of 4j + 2,
+so a final row can start with four records held, and its first group
+then pushes two more than the queue and its head register can take. The
+stalls runs now hold
+``dma_tgt_ready`` low from the first pixel of case ``edge_4x11`` (one
+group of 16 pixels a row), until the input has stood still for 200
+cycles, and then check every record. The frozen RTL stops at 176 pixels,
+the start of pixel row 11, with four records held. The mutant runs on
+to 704 pixels and loses records::
+
+    statistics held at 704 pixels with 22 target records held back
+    ERROR cycle 70211: edge_4x11 target record 1: expected 000b6eb6e00009029020 sof 0, got 0000130130000bb6bb60 sof 0
+
+Mutant 10 breaks the credit count, which swaps between 0 and 16 while
+``dma_rout`` stalls, so the engine stops issuing with the output queue
+almost empty. After the 600-cycle ``dma_rout`` stall of case ``tall``,
+the stalls runs now require the 18 records of the 18 credits (section
+3.1 of the specification) to leave in 18 consecutive cycles::
+
+    ERROR cycle 71403: 2 output records in the 18 cycles after a long dma_rout stall, expected one a cycle
+
+Both new checks were seen to fail on their mutants (build of the mutant
+draw of S-C3 with ``+signoff_mutant=0`` and ``=10``) and to pass with no
+mutant on.
+
+Mutants 29 and 109 change ``delay_in`` only on edges where nothing reads
+it. Its one reader is the write register of the delay stores, which
+takes it when the slot reaches the window, two edges after the
+``convert_load`` edge. Slots start on a grid of two cycles, so
+``convert_load`` is never high on the edge in between, and ``raw_point``
+loads one edge before ``convert_load`` and at the earliest again on that
+middle edge. With mutant 29 the bit is loaded inverted on the convert
+edge and inverted again on the middle edge, so the reader takes the true
+value. With mutant 109 ``delay_in`` holds on the convert edge and loads
+``raw_point`` on the middle edge, when it still holds the slot's point.
+No other register or port reads ``delay_in``.
+
+Mutant 30 keeps the statistics clock running while the unit is idle, and
+stops it while ``scan_en`` is high and the unit is idle. The gate is
+closed only while ``CTRL.stat_en`` is 0 and the unit is in IDLE, and the
+unit's own enable, ``stat_en`` and not BIST busy, is then low, so every
+edge that the mutant adds or removes is a flush edge. A flush holds every
+register that has a reset at its flush value, and every other register
+loads only in LOAD, on a pixel handshake, at a group end or on a queue
+load, none of which occurs, because IDLE is reached only through a
+flush. The only registers that move are the free-running
+stage-two maximum and index of ``stat_max``, which are read only under
+their valid bit, and that bit rises two edges after the next pixel,
+when both have been loaded again. No port changes in any cycle. A probe
+of the gated clock was not used: the sign-off bench may not reach inside
+``dut``, and the gate is ``u_cg_stat.u_icg`` in the RTL but the escaped
+``\u_cg_stat.u_icg`` in the mutant build and in the synthesized and
+final netlists, so one hierarchical name cannot build in all three.
+
+Mutants 95 and 103 stay survivors. Mutant 95 never captures a failure
+of macro 9, and mutant 103 holds the failing address of macro 0 in reset,
+so it always reads 0. Both show only when a macro fails, macro 9 for 95
+and macro 0 at a nonzero address for 103. In the sign-off
+bench the macros are the kit's models, which the bench does not choose,
+and with good macros no sequence on the ports makes March C- report a
+failure, because the collar multiplexers give BIST every macro pin for
+the whole run. A fault forced into a model's array would reach inside
+``dut``, which the sign-off bench may not do, and its path is
+``u_ss.u_ram`` in the RTL but ``\u_ss.u_ram`` in the mutant build, so it
+would not build in both. The failing address of each macro is
+checked by ``make bist-sim`` (run B1), where macro 0 fails at addresses
+137, 12, 31 and 101 and a ``u_ss`` comparator held at 0 failed every
+``u_ss`` run, but that bench is outside the mutant draw.
