@@ -56,8 +56,27 @@ the sign-off bench.
 Survivors of run S-C3
 =====================
 
-The bench was extended, and the survivors of run S-C3 were then checked
-again on the frozen RTL. The answer to each is listed below.
+The bench was extended, and ``signoff run signoff/tenaya_dls.toml --only
+design,bench,coverage,mutants -j 4`` was run again on the frozen RTL as
+run M1 (output folder ``mut_so1``). It passed every group. The draw is
+the same as in S-C3, because no RTL changed.
+
+=============================  ==============  ==============
+Figure                         S-C3            M1
+=============================  ==============  ==============
+Mutants caught, all            26 of 30        28 of 30
+Mutants caught, control        17 of 20        17 of 20
+Proved equivalent              1               1
+Lines covered                  99.6%           99.6%
+Branches covered               97.6%           97.6%
+Bench simulation, all runs     4.1 s           2.4 s
+=============================  ==============  ==============
+
+The simulation time is the sign-off's ``rtl_simulation_s`` figure and
+varies with the load on the machine. The new holds add about 1,000
+cycles to each stalls run (71,702 and 241,639 cycles in M1).
+
+The answer to each survivor of S-C3 is listed below.
 
 ========  ===========================================  =========================================
 Mutant    Change                                       Answer
@@ -78,22 +97,22 @@ Mutant    Change                                       Answer
 
 Mutant 0 checks the queue at the end of pixel row 4j instead of 4j + 2,
 so a final row can start with four records held, and its first group
-then pushes two more than the queue and its head register can take. The
-stalls runs now hold
-``dma_tgt_ready`` low from the first pixel of case ``edge_4x11`` (one
-group of 16 pixels a row), until the input has stood still for 200
-cycles, and then check every record. The frozen RTL stops at 176 pixels,
+then pushes two records where the queue and its head register have room
+for one. The stalls runs now hold ``dma_tgt_ready`` low from the first
+pixel of case ``edge_4x11`` (one group of 16 pixels a row), until the
+input has stood still for 200 cycles, and then check every record. The frozen RTL stops at 176 pixels,
 the start of pixel row 11, with four records held. The mutant runs on
 to 704 pixels and loses records::
 
     statistics held at 704 pixels with 22 target records held back
     ERROR cycle 70211: edge_4x11 target record 1: expected 000b6eb6e00009029020 sof 0, got 0000130130000bb6bb60 sof 0
 
-Mutant 10 breaks the credit count, which swaps between 0 and 16 while
-``dma_rout`` stalls, so the engine stops issuing with the output queue
+Mutant 10 adds or removes 16 credits in every cycle, so while
+``dma_rout`` stalls the engine stops issuing with the output queue
 almost empty. After the 600-cycle ``dma_rout`` stall of case ``tall``,
 the stalls runs now require the 18 records of the 18 credits (section
-3.1 of the specification) to leave in 18 consecutive cycles::
+3.1 of the specification) to leave in 18 consecutive cycles. The mutant
+gives two::
 
     ERROR cycle 71403: 2 output records in the 18 cycles after a long dma_rout stall, expected one a cycle
 
