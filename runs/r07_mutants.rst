@@ -72,6 +72,12 @@ Branches covered               97.6%           97.6%
 Bench simulation, all runs     4.1 s           2.4 s
 =============================  ==============  ==============
 
+The extended bench was also run on the synthesized and final netlists of
+run C3 (``signoff run ... --only gatesim -D build=`` the C3 build, output
+folder ``mut_so2``), which passed 20 of 20 items in 237 s. Every stalls
+run there, from three random starts and from all ones, held the
+statistics unit at 176 pixels as on the RTL.
+
 The simulation time is the sign-off's ``rtl_simulation_s`` figure and
 varies with the load on the machine. The new holds add about 1,000
 cycles to each stalls run (71,702 and 241,639 cycles in M1).
