@@ -506,6 +506,13 @@ therefore has about 420 ps to reach its first flop, and every input
 reaches a flop through at most its handshake's enable logic. Every output
 leaves a flop through at most a reset or mode gate.
 
+The Liberty slew limit is 320 ps at every corner. A wire longer than
+100 um gets a repeater in placement and global-route repair. In run C3 a
+BUFx2 port buffer drove 189 um of routed wire, mostly on M6, to one load
+with 385 ps of slew at SS. Slew grows faster than length, so 100 um keeps
+such a net under 385 x 100 / 189 = 204 ps, inside the limit less the 20%
+repair margin (256 ps).
+
 8 Power
 =======
 
