@@ -92,6 +92,7 @@
     "plusargs": [
       "+test=workload",
       "+test=bist",
+      "+test=bistfault +memory_fault=u_ls0:137:77:0,u_ss:201:63:1",
       "+test=resets",
       "+test=scanreset",
       "+test=regs",

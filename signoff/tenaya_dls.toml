@@ -43,10 +43,12 @@ sdc  = ["constraints/tenaya_dls_capture.sdc"]
 # ==================================================================
 
 [[macro]]
-name = "fakeram_256x128"
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_stuck.sv"]
 
 [[macro]]
-name = "fakeram_256x64"
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_stuck.sv"]
 
 # ==================================================================
 # Scan

@@ -2212,6 +2212,94 @@ module tenaya_dls_tb;
   endtask
 
   // ================================================================
+  // Run: bistfault
+  // ================================================================
+
+  // The macro models take their stuck cells from +memory_fault, one
+  // entry MACRO:WORD:BIT:VALUE for each faulty macro, and a stuck cell
+  // at word A is reported at A.
+  task automatic test_bist_fault();
+    string        macro_name [10];
+    string        list;
+    string        entry;
+    int           start;
+    int           macro;
+    int           colon;
+    logic [9:0]   fail_map;
+    logic [8:0]   expected [10];
+    logic [102:0] result;
+
+    macro_name = '{"u_ls0", "u_ls1", "u_ls2", "u_ls3", "u_ds0", "u_ds1", "u_ds2", "u_ds3", "u_bs", "u_ss"};
+    fail_map   = '0;
+    for (int i = 0; i < 10; i++) begin
+      expected[i] = '0;
+    end
+
+    // expected result from the fault list
+    if (!$value$plusargs("memory_fault=%s", list)) begin
+      fail("bistfault needs +memory_fault");
+    end
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        entry = list.substr(start, i - 1);
+        start = i + 1;
+        colon = 0;
+        while (colon < entry.len() && entry[colon] != ":") begin
+          colon = colon + 1;
+        end
+        macro = -1;
+        for (int m = 0; m < 10; m++) begin
+          if (entry.substr(0, colon - 1) == macro_name[m]) begin
+            macro = m;
+          end
+        end
+        if (macro < 0 || fail_map[macro]) begin
+          fail($sformatf("fault entry '%s' names no macro or a second fault in one", entry));
+        end else begin
+          fail_map[macro] = 1'b1;
+          expected[macro] = {1'b1, 8'(entry.substr(colon + 1, entry.len() - 1).atoi())};
+        end
+      end
+    end
+
+    // AHB start and result
+    bist_window = 1'b1;
+    ahb_write(ADDR_CTRL, CTRL_BIST_START);
+    wait_bist_done("run with stuck cells");
+    bist_window = 1'b0;
+    ahb_expect(ADDR_BIST_STATUS, {18'h0, fail_map, 4'h2}, 32'hFFFF_FFFF, "BIST_STATUS with stuck cells");
+    for (int i = 0; i < 10; i++) begin
+      ahb_expect(ADDR_BIST_ADDR0 + 12'(4 * i), {23'h0, expected[i]}, 32'hFFFF_FFFF,
+                 $sformatf("BIST_ADDR%0d with stuck cells", i));
+    end
+
+    // TAP result
+    tap_result(result);
+    if (result[2:0] !== 3'b010 || result[12:3] !== fail_map) begin
+      fail($sformatf("BIST_RESULT flags %b and fail map %b, expected 010 and %b", result[2:0], result[12:3], fail_map));
+    end
+    for (int i = 0; i < 10; i++) begin
+      if (result[13 + 9 * i +: 9] !== expected[i]) begin
+        fail($sformatf("BIST_RESULT address of macro %0d reads %h, expected %h", i, result[13 + 9 * i +: 9], expected[i]));
+      end
+    end
+
+    // a fabric reset clears the result
+    fabric_reset(4);
+    repeat (3) @(posedge clk);
+    after_fabric_reset();
+    ahb_expect(ADDR_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "BIST_STATUS after reset");
+    for (int i = 0; i < 10; i++) begin
+      ahb_expect(ADDR_BIST_ADDR0 + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, $sformatf("BIST_ADDR%0d after reset", i));
+    end
+    tap_result(result);
+    if (result !== '0) begin
+      fail($sformatf("BIST_RESULT %h after reset, expected 0", result));
+    end
+  endtask
+
+  // ================================================================
   // Run: resets
   // ================================================================
 
@@ -2792,6 +2880,7 @@ module tenaya_dls_tb;
       "stalls":    test_stalls();
       "regs":      test_regs();
       "bist":      test_bist();
+      "bistfault": test_bist_fault();
       "resets":    test_resets();
       "scanreset": test_scan_reset();
       default:     fail($sformatf("unknown test %s", test_name));
