@@ -97,8 +97,8 @@ Mutant    Change                                       Answer
           inverted
 30        ``tdls_clock_gate.sv:13`` ``scan_en``         equivalent, see below
           inverted at SE of ``u_cg_stat.u_icg``
-95, 103   ``bist_result.sv`` capture of macro 9, and    open, see below
-          failing address of macro 0 held at 0
+95, 103   ``bist_result.sv`` capture of macro 9, and    caught by ``test=bistfault`` (run M2),
+          failing address of macro 0 held at 0          see below
 ========  ===========================================  =========================================
 
 Mutant 0 checks the queue at the end of pixel row 4j instead of 4j + 2,
@@ -155,17 +155,55 @@ of the gated clock was not used: the sign-off bench may not reach inside
 ``\u_cg_stat.u_icg`` in the mutant build and in the synthesized and
 final netlists, so one hierarchical name cannot build in all three.
 
-Mutants 95 and 103 stay survivors. Mutant 95 never captures a failure
-of macro 9, and mutant 103 holds the failing address of macro 0 in reset,
-so it always reads 0. Both show only when a macro fails, macro 9 for 95
-and macro 0 at a nonzero address for 103. In the sign-off
-bench the macros are the kit's models, which the bench does not choose,
-and with good macros no sequence on the ports makes March C- report a
-failure, because the collar multiplexers give BIST every macro pin for
-the whole run. A fault forced into a model's array would reach inside
-``dut``, which the sign-off bench may not do, and its path is
-``u_ss.u_ram`` in the RTL but ``\u_ss.u_ram`` in the mutant build, so it
-would not build in both. The failing address of each macro is
-checked by ``make bist-sim`` (run B1), where macro 0 fails at addresses
-137, 12, 31 and 101 and a ``u_ss`` comparator held at 0 failed every
-``u_ss`` run, but that bench is outside the mutant draw.
+Mutant 95 never captures a failure of macro 9, and mutant 103 holds the
+result of macro 0 in reset, so its failing address always reads 0. Both
+show only when a macro fails. The sign-off bench may not reach inside
+``dut``, so the faults now come from the macro model. The sign-off
+configuration names ``tb/models/fakeram_stuck.sv`` as the model of both
+macros. It behaves as the kit's fakeram with its write corrected (a write
+stores ``wd_in``, every enabled cycle reads the old word, an idle cycle
+reads X) and arms stuck cells from a plusarg::
+
+    +memory_fault=MACRO:WORD:BIT:VALUE[,MACRO:WORD:BIT:VALUE ...]
+
+An entry applies to every model whose instance path holds MACRO as a
+whole name, bounded by characters that cannot be part of a name. The
+path is printed as ``tenaya_dls_tb.dut.u_ss.u_ram.u_cells`` in the RTL,
+in the mutant build, where the instance is the escaped ``\u_ss.u_ram``,
+and in the netlists. Without the plusarg no cell is stuck, and the other
+runs see the same memory as before. The sign-off compiles the model with
+its other macro models, outside coverage.
+
+Run ``+test=bistfault +memory_fault=u_ls0:137:77:0,u_ss:201:63:1``
+starts BIST from AHB-Lite and waits for done. A stuck cell at word A is
+reported at A (specification, section 2.6), so the run expects
+``BIST_STATUS`` 0x00002012, ``BIST_ADDR0`` 0x189, ``BIST_ADDR9`` 0x1C9 and
+0 in the other address registers, and the same fail map and addresses in
+``BIST_RESULT`` of the TAP. It then holds ``rst_n`` low for 4 cycles and
+expects every BIST register and a new ``BIST_RESULT`` to read 0. It takes
+10,477 cycles. Both mutants fail it in run M2::
+
+    mutant 95:  ERROR cycle 3595: BIST_ADDR9 with stuck cells: register 0a8 reads 00000000, expected 000001c9 (mask ffffffff)
+    mutant 103: ERROR cycle 3559: BIST_ADDR0 with stuck cells: register 084 reads 00000000, expected 00000189 (mask ffffffff)
+
+Run M2 is ``signoff run signoff/tenaya_dls.toml --only
+design,bench,coverage,mutants -j 4`` with this run and model (output
+folder ``mut_so4``). It passed every group, and with no mutant on every
+run passed. The draw is the same as in M1, and its survivors are now 29,
+30 and 109, which are equivalent as shown above.
+
+=============================  ==============  ==============
+Figure                         M1              M2
+=============================  ==============  ==============
+Mutants caught, all            28 of 30        28 of 30
+Mutants caught, control        17 of 20        19 of 20
+Proved equivalent              1               1
+Lines covered                  99.6%           99.8%
+Branches covered               97.6%           97.8%
+Bench runs                     10              11
+Bench simulation, all runs     2.4 s           4.8 s
+=============================  ==============  ==============
+
+The new run takes 0.03 s of the 4.8 s. Every other run took about twice
+as long as in M1 for the same number of cycles, so the rest of the rise
+is the load on the machine.

@@ -44,8 +44,8 @@ sign-off run on the routed layout of run C3
 | Utilization of the L | 52% | 52.38% (251.4 x 251.4 um) | C3, `scripts/check_floorplan.tcl` |
 | SLVT share | at most 32% | 0.9% | C3 |
 | Scan chains | 16, lengths within one flop | 16 chains of 701 to 702 | C3 |
-| Coverage of lines and branches | 90% | 99.6% and 97.6% | S-C3 |
-| Mutants caught | locked bars | 93.3% of all, 85.0% in control logic | M1 (`runs/r07_mutants.rst`) |
+| Coverage of lines and branches | 90% | 99.8% and 97.8% | M2 |
+| Mutants caught | locked bars | 93.3% of all, 95.0% in control logic | M2 (`runs/r07_mutants.rst`) |
 | Instances | about 48,000 (estimate) | 92,374 cells and 5,436 taps routed | C3, `runs/r01_first_synthesis.rst` |
 
 The instance count is far over the estimate. The rear-row goal needs
