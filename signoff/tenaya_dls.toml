@@ -44,11 +44,11 @@ sdc  = ["constraints/tenaya_dls_capture.sdc"]
 
 [[macro]]
 name  = "fakeram_256x128"
-model = ["tb/models/fakeram_stuck.sv"]
+model = ["tb/fakeram_stuck.sv"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/models/fakeram_stuck.sv"]
+model = ["tb/fakeram_stuck.sv"]
 
 # ==================================================================
 # Scan

@@ -6,14 +6,15 @@
 TB_BUILD   := $(BUILD)/tb
 TB_TOP     := tenaya_dls_tb
 TB_FILES   := tb/tb_ahb_master.sv tb/tb_jtag_host.sv tb/tenaya_dls_tb.sv
-TB_MODELS  := $(wildcard tb/models/*.sv)
+TB_MODELS  := tb/models/ICGx2_ASAP7_75t_L.sv tb/fakeram_stuck.sv
 TB_RTL     := $(wildcard rtl/*.sv)
 TB_PERIOD  := 0.909
 TB_JOBS    ?= 2
 TB_OPT     ?= -O1
 
 # One word a run, with a seed after a colon
-TB_RUNS    := workload bist resets scanreset regs edges stalls:1 stalls:2 frame converge
+TB_RUNS    := workload bist bistfault resets scanreset regs edges stalls:1 stalls:2 frame converge
+TB_FAULTS  := u_ls0:137:77:0,u_ss:201:63:1
 
 TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
                       --x-initial unique --x-assign unique --top-module $(TB_TOP)
@@ -44,6 +45,7 @@ sim: $(TB_BUILD)/obj/$(TB_TOP)
 	  test=$${run%%:*}; \
 	  args="+test=$$test"; \
 	  case $$run in *:*) args="$$args +seed=$${run##*:}";; esac; \
+	  case $$test in bistfault) args="$$args +memory_fault=$(TB_FAULTS)";; esac; \
 	  log=$(TB_BUILD)/$$(echo $$run | tr ':' '_').log; \
 	  start=$$(date +%s%N); \
 	  $(TB_BUILD)/obj/$(TB_TOP) $$args +period_ns=$(TB_PERIOD) +verilator+seed+1 \

@@ -26,9 +26,9 @@ module fakeram_stuck #(
   // ================================================================
 
   // +memory_fault=MACRO:WORD:BIT:VALUE[,...] arms the entries whose
-  // MACRO is a whole component of this instance's path. The netlists
-  // escape the flattened name (\u_ss.u_ram ), so no fixed path fits all
-  // builds.
+  // MACRO ends a name in this instance's path. The start is left open
+  // because the gate-level build renames the flattened \u_ss.u_ram to
+  // \u_u_ss.u_ram, and no macro name ends another.
   function automatic logic is_name_char(input byte value);
     return (value >= "a" && value <= "z") || (value >= "A" && value <= "Z")
            || (value >= "0" && value <= "9") || value == "_";
@@ -38,9 +38,7 @@ module fakeram_stuck #(
     int last;
     last = path.len() - name.len();
     for (int i = 0; i <= last; i++) begin
-      if (path.substr(i, i + name.len() - 1) == name
-          && (i == 0 || !is_name_char(path[i - 1]))
-          && (i == last || !is_name_char(path[i + name.len()]))) begin
+      if (path.substr(i, i + name.len() - 1) == name && (i == last || !is_name_char(path[i + name.len()]))) begin
         return 1'b1;
       end
     end
