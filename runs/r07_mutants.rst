@@ -159,18 +159,26 @@ Mutant 95 never captures a failure of macro 9, and mutant 103 holds the
 result of macro 0 in reset, so its failing address always reads 0. Both
 show only when a macro fails. The sign-off bench may not reach inside
 ``dut``, so the faults now come from the macro model. The sign-off
-configuration names ``tb/models/fakeram_stuck.sv`` as the model of both
+configuration names ``tb/fakeram_stuck.sv`` as the model of both
 macros. It behaves as the kit's fakeram with its write corrected (a write
 stores ``wd_in``, every enabled cycle reads the old word, an idle cycle
 reads X) and arms stuck cells from a plusarg::
 
     +memory_fault=MACRO:WORD:BIT:VALUE[,MACRO:WORD:BIT:VALUE ...]
 
-An entry applies to every model whose instance path holds MACRO as a
-whole name, bounded by characters that cannot be part of a name. The
-path is printed as ``tenaya_dls_tb.dut.u_ss.u_ram.u_cells`` in the RTL,
-in the mutant build, where the instance is the escaped ``\u_ss.u_ram``,
-and in the netlists. Without the plusarg no cell is stuck, and the other
+An entry applies to every model whose instance path holds MACRO at the
+end of a name. The RTL and the mutant build print the path of ``u_ss`` as
+``tenaya_dls_tb.dut.u_ss.u_ram.u_cells``, although the mutant build names
+the instance ``\u_ss.u_ram``. The gate-level build renames the flattened
+instance to ``\u_u_ss.u_ram`` and prints
+``tenaya_dls_tb.dut.u_u_ss.u_ram.u_cells``. A match of the whole name
+armed no cell there, and in the first gate-level run (output folder
+``mut_so5``, stopped) ``bistfault`` failed on both netlists with BIST
+passing::
+
+    ERROR cycle 3555: BIST_STATUS with stuck cells: register 080 reads 00000006, expected 00002012 (mask ffffffff)
+
+No macro name ends another, so leaving the start open is safe. Without the plusarg no cell is stuck, and the other
 runs see the same memory as before. The sign-off compiles the model with
 its other macro models, outside coverage.
 
@@ -190,7 +198,7 @@ Run M2 is ``signoff run signoff/tenaya_dls.toml --only
 design,bench,coverage,mutants -j 4`` with this run and model (output
 folder ``mut_so4``). It passed every group, and with no mutant on every
 run passed. The draw is the same as in M1, and its survivors are now 29,
-30 and 109, which are equivalent as shown above.
+30 and 109, whose equivalence is argued above.
 
 =============================  ==============  ==============
 Figure                         M1              M2
@@ -207,3 +215,13 @@ Bench simulation, all runs     2.4 s           4.8 s
 The new run takes 0.03 s of the 4.8 s. Every other run took about twice
 as long as in M1 for the same number of cycles, so the rest of the rise
 is the load on the machine.
+
+The bench was then run on the synthesized and final netlists of run C3
+(``signoff run signoff/tenaya_dls.toml --only design,bench,gatesim -D
+build=`` the C3 build, output folder ``mut_so6``). It passed the bench on
+the RTL in 15 of 15 items and the gate-level runs in 22 of 22 items, and
+every ``bistfault`` run there, from three random starts and from all
+ones, armed both macros and passed. ``make sim`` passed its 11 runs with
+the model as it was before the match was widened. The mutant draw was not repeated after the match was
+widened. The mutant build already armed both macros under the whole-name
+match, which the wider match contains.
