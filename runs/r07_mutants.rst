@@ -222,7 +222,7 @@ build=`` the C3 build, output folder ``mut_so6``). It passed the bench on
 the RTL in 15 of 15 items and the gate-level runs in 22 of 22 items, and
 every ``bistfault`` run there, from three random starts and from all
 ones, armed both macros and passed. ``make sim`` passed its 11 runs with
-the model as it was before the match was widened.
+the final model.
 
 The mutant draw was not repeated after that change. Instead the bench of
 the M2 mutant build was rebuilt with the final model and
