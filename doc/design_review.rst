@@ -209,6 +209,28 @@ test or run that covers it. Bench runs are named by their plusargs
      - floorplan check (pin edges and macro boxes against the
        configuration)
 
+   * - R3-6
+     - Input port buffers (BUFx2) at the west edge drove ``dma_spix_data``
+       over 150 to 190 um of routed wire to single loads in the
+       statistics unit: eight loads over the 320 ps slew limit at SS,
+       worst 385 ps, in run C3, which global-route estimates had placed
+       inside the 20% repair margin.
+     - medium
+     - Placement and global-route repair buffer every wire longer than
+       100 um (specification 7), and the ECO stage repairs slew on the
+       extracted wires of the routed database.
+     - ``signoff`` electrical on run S-C4, with the nets near the limit
+       and the port nets over 100 um listed by finish
+   * - R3-7
+     - The flow had no working repair after detailed routing: two ECO
+       routes of the touched nets failed on run C2.
+     - medium
+     - An ECO stage runs between detailed route and finish, and falls
+       back to routing every wire again on its guides when the
+       touched-net route grows.
+     - run E-C3 on the routed C3: eight slew misses to none, setup
+       +10.9 to +17.0 ps, router clean
+
 2 Review of the architecture changes
 ====================================
 

@@ -68,7 +68,25 @@ Router violations                      0           0
 Detailed route time                    53 min      46 min
 =====================================  ==========  ==========
 
+The sign-off command judged the repaired layout with ``signoff run
+signoff/tenaya_dls.toml --only electrical,slack,clocks -D build=`` the
+E-C3 folder (run S-E-C3). Slack passed 90 of 90 items and clocks 32 of
+32. Electrical passed every limit and failed only on the pending row of
+the slew misses, which the tool asks to remove once nothing fails under
+it.
+
+=====================================  ==========  ==========
+Sign-off figure                        S-C3        S-E-C3
+=====================================  ==========  ==========
+Setup WNS at SS (func)                 +10.9 ps    +17.0 ps
+Hold WNS at FF (every mode)            +2.4 ps     +3.8 ps
+Hold WNS at SS (every mode)            +20.6 ps    +20.9 ps
+Port-register skew at SS               43.0 ps     43.4 ps
+Worst slew at SS                       385.4 ps    304.2 ps
+Pins over the slew limit at SS         8           0
+=====================================  ==========  ==========
+
 The touched-net route, the first choice of the stage, did not work on
 this database. The stage still closes its misses by the third try, at
-the cost of a full detailed route. The sign-off figures on this layout
-are given below.
+the cost of a full detailed route. The other sign-off groups (DRC, LVS,
+equivalence, power and drop) were not run on E-C3.
