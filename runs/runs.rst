@@ -186,3 +186,23 @@ and end caps.
      - 0 (judged rules)
      - 12,350
      - ``r14_c3_clean_signoff.rst``
+   * - E-C3
+     - ECO stage on C3 (18 nets buffered, every wire routed again)
+     - 92,398
+     - +17.0 (sign-off, SS)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 (router)
+     - not read
+     - ``r15_eco_on_c3.rst``
+   * - C4
+     - make signoff from a fresh clone, ECO stage with nothing to repair (extracted timing, flow constraints)
+     - 92,618
+     - +15.5
+     - 0
+     - +5.9 (FF)
+     - 0
+     - 0 (router)
+     - 12,528
+     - ``r16_c4_clean_signoff.rst``

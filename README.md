@@ -151,14 +151,22 @@ takes about 17 minutes on 8 cores.
 
 `make signoff` rebuilds every result from the committed files: synthesis,
 floorplan, power grid, placement, clock tree, global and detailed route,
-finish (final database, netlist, SPEF, GDS), the hand-off views, the scan
-shift and BIST simulations on the final netlist, and the full sign-off
-run, whose figures go to `runs/signoff.csv`. It takes about two and a half
-hours on 8 cores, and detailed routing needs about 34 GB of memory.
+the ECO stage on the routed database, finish (final database, netlist,
+SPEF, GDS), the hand-off views, the project's own checks (four-state
+reset run, floorplan and SLVT checks, scan shift and BIST simulations on
+the final netlist), and the full sign-off run, whose figures go to
+`runs/signoff.csv`. Detailed routing needs about 35 GB of memory.
+
+The ECO stage (`make eco`) extracts the routed database and repairs slew,
+capacitance, setup and hold only where one is missed. With nothing to
+repair it passes the database on unchanged. Otherwise it reroutes the
+touched nets, and routes every wire again on its guides when that route
+grows past 50,000 markers, which adds about 50 minutes
+(`runs/r15_eco_on_c3.rst`).
 
 Other targets: `make sim` (every bench run), `make cases` (regenerate the
 vectors), `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make cts`, `make grt`, `make route`, `make finish`, `make views`,
+`make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make views`,
 `make scan-sim`, `make bist-sim`, `make layout-image` (the picture above,
 copied to `runs/layout.png`), `make check_floorplan`, `make check-vt`,
 `make four-state`.
