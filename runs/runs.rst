@@ -206,3 +206,13 @@ and end caps.
      - 0 (router)
      - 12,528
      - ``r16_c4_clean_signoff.rst``
+   * - S-C4
+     - full sign-off on C4: 27 groups pass, rtl fails
+     - 92,618
+     - +15.5 (sign-off, SS)
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0 (judged rules)
+     - 12,369
+     - ``r16_c4_clean_signoff.rst``

@@ -8,45 +8,50 @@ that the colour front panel and the monochrome rear panel together show the
 frame. It is one flat block, `tenaya_dls`, in ASAP7 at 1.1 GHz, with ten
 SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run C3, signal layers M2 to M7](runs/layout.png)
+![Routed layout of run C4, signal layers M2 to M7](runs/layout.png)
 
 The block is **not signed off**. It is taken from RTL to GDS by the
-project's own Yosys and OpenROAD scripts (`make signoff` from a clean
-checkout, run C3), and the full sign-off run on that layout (run S-C3:
-every group, all four modes at SS, TT and FF) leaves one miss: eight pins
-over the slew limit at SS. `signoff/pending` lists it with its figure and
-cause. The RTL is frozen (see below).
+project's own Yosys and OpenROAD scripts in one `make signoff` from a
+fresh clone (run C4), whose sign-off run S-C4 passes 27 groups, every
+mode at SS, TT and FF included, and fails one: the comparison of the
+final netlist with the RTL (`rtl`). The same check passes on the layout
+of run C3, made from the byte-identical synthesized netlist, and the
+equivalence of C4's final netlist with that synthesized netlist is
+proved, so `signoff/pending` lists the failure as a fault of the check
+(`runs/r16_c4_clean_signoff.rst`). The RTL is frozen (see below).
 
 ## Targets and results
 
 The table below gives each target of the specification against the
-latest measured figure and the run that produced it. Run S-C3 is the full
-sign-off run on the routed layout of run C3
-(`runs/r14_c3_clean_signoff.rst`, figures in `runs/signoff.csv`).
+latest measured figure and the run that produced it. Run C4 is one `make
+signoff` from a fresh clone of commit dbd57b7 into an empty build folder,
+and S-C4 is the sign-off run that ends it
+(`runs/r16_c4_clean_signoff.rst`, figures in `runs/signoff.csv`).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS, every mode | met | WNS +10.9 ps (func), +17.2 ps (bist), +619 ps (shift, capture) | S-C3 |
-| Hold at SS, TT and FF, every mode | met | WNS +2.4 ps (FF), +20.6 ps (SS) | S-C3 |
-| Clock-pin slew at TT | at most 60 ps | 40.0 ps | S-C3 |
-| Port registers from the mean clock arrival | 45.5 ps | 43.0 ps | S-C3 |
-| Slew at SS (Liberty limit) | at most 320 ps | 8 pins over, worst 385 ps | S-C3 |
-| Static IR drop at the workload | 2.4% per rail | 1.68% (11.8 mV) | S-C3 |
-| Power at the workload | none | 97.0 mW, of it 73.9 mW in the macros | S-C3 |
-| DRC, LVS, router | clean | clean (LVS traces metal only, the kit has no deck) | S-C3 |
-| Equivalence, final netlist to synthesis and to RTL | proved | passed (RTL: 175 of 35,941 points rest on random cycles) | S-C3 |
+| Setup at SS, every mode | met | WNS +15.5 ps (func, bist), +632 ps (shift, capture) | S-C4 |
+| Hold at SS, TT and FF, every mode | met | WNS +6.3 ps (FF), +14.5 ps (TT), +26.4 ps (SS) | S-C4 |
+| Clock-pin slew at TT | at most 60 ps | 41.4 ps | S-C4 |
+| Port registers from the mean clock arrival | 45.5 ps | 45.3 ps | S-C4 |
+| Slew at SS (Liberty limit) | at most 320 ps | 0 pins over, worst 289 ps | S-C4 |
+| Static IR drop at the workload | 2.4% per rail | 1.64% (11.4 mV) | S-C4 |
+| Power at the workload | none | 97.1 mW, of it 73.9 mW in the macros | S-C4 |
+| DRC, LVS, router | clean | clean (LVS traces metal only, the kit has no deck) | S-C4 |
+| Equivalence, final netlist to synthesis | proved | 11,227 of 11,227 registers and 257 of 257 outputs proved | S-C4 |
+| Equivalence, final netlist to RTL | proved | **fails**: 2 outputs and 3,190 registers unmatched or differing (see below) | S-C4 |
 | Rear row at W = 960 (`row_cycles`) | at most 485 cycles | 482 | bench `+test=workload` |
 | Front row at 3840 (`front_row_cycles`) | at most 3,878 cycles | 3,843 | bench `+test=workload` |
 | Front latency (`front_latency`) | at most 13 cycles | 6 | bench `+test=workload` |
 | BIST run (`bist_cycles`) | at most 2,999 cycles | 2,567 | bench `+test=bist` |
-| BIST on the final netlist, each macro corrupted | reported at the right address | 82 of 82 runs pass | C3, `make bist-sim` |
-| Scan shift on the final netlist | every chain flushes | 16 of 16 chains | C3, `make scan-sim` |
-| Utilization of the L | 52% | 52.38% (251.4 x 251.4 um) | C3, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% | 0.9% | C3 |
-| Scan chains | 16, lengths within one flop | 16 chains of 701 to 702 | C3 |
-| Coverage of lines and branches | 90% | 99.8% and 97.8% | M2 |
-| Mutants caught | locked bars | 93.3% of all, 95.0% in control logic | M2 (`runs/r07_mutants.rst`) |
-| Instances | about 48,000 (estimate) | 92,374 cells and 5,436 taps routed | C3, `runs/r01_first_synthesis.rst` |
+| BIST on the final netlist, each macro corrupted | reported at the right address | 82 of 82 runs pass | C4, `make bist-sim` |
+| Scan shift on the final netlist | every chain flushes | 16 of 16 chains | C4, `make scan-sim` |
+| Utilization of the L | 52% | 52.40% (251.4 x 251.4 um, die area 63,202 um2 by its bounding box) | C4, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% | 0.34% | C4, `scripts/check_vt.tcl` |
+| Scan chains | 16, lengths within one flop | 16 chains of 701 to 702 | C4 |
+| Coverage of lines and branches | 90% | 99.8% and 97.8% | S-C4 |
+| Mutants caught | locked bars | 93.3% of all, 95.0% in control logic | S-C4 (`runs/r07_mutants.rst`) |
+| Instances | about 48,000 (estimate) | 92,618 cells and 5,436 taps routed | C4, `runs/r01_first_synthesis.rst` |
 
 The instance count is far over the estimate. The rear-row goal needs
 LANES = 2, the products of the filters and the front solver cost more
@@ -59,14 +64,15 @@ The RTL is frozen at commit a5c4e83, which took the TAP start bit out of
 the test reset (review row R3-1). From then on an RTL change needs a
 reason from a report, a review or a failing test. At freeze the L was
 sized from the placed database of run P7 for 52% utilization: W = H =
-251.4 um, a die area of 47,402 um2 and an L core of 47,130 um2
-(specification 9.1, `runs/r12_c2_outline_repair.rst`).
+251.4 um, a bounding box of 63,202 um2 (the die-area goal of the
+limits), an L of 47,402 um2 and an L core of 47,130 um2 (specification
+9.1, `runs/r12_c2_outline_repair.rst`).
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (`doc/`, with the
 review of the architecture changes as rows R3-1 to R3-5), the bit-exact
-reference model, the RTL, the testbench (ten runs) with coverage and
+reference model, the RTL, the testbench (eleven runs) with coverage and
 mutants in CI, the mode constraints, synthesis, floorplan, power grid on
 a 50 um bump checkerboard, scan insertion, placement, clock trees,
 routing on M2 to M7, the final netlist, SPEF and GDS, the hand-off views,
@@ -74,18 +80,27 @@ and the project's own checks: the four-state reset run, the floorplan,
 supply, pin and chain check, the SLVT check, the scan shift simulation
 and the BIST simulation with corrupted macros.
 
-Open: the eight slew misses in `signoff/pending`. The sign-off run's
-step of `make signoff` was replaced by a run from the final commit on the
-same layout, because the configuration changed after the layout's commit
-(`runs/r14_c3_clean_signoff.rst`). The RTL equivalence check passes, but
-175 of its 35,941 compare points rest on 20,000 random cycles, and 81
-registers behind the registers that synthesis replaced by constants never
-changed in them. The kit has no antenna rules, so no antenna repair runs,
-and no LVS deck, so LVS traces metal to the cells' pins. An ECO stage on
-the routed database was tried and withdrawn
-(`runs/r12_c2_outline_repair.rst`), so the last misses are repaired ahead
-of detailed routing. The remaining survivors of the mutant draw are listed
-in `runs/r07_mutants.rst`.
+Closed since run C3: the slew misses on the long `dma_spix_data` port
+nets (repair now buffers every wire over 100 um, and C4 has no load over
+289 ps at SS and one port net over 100 um, at 88 ps), the ECO stage on
+the routed database (`runs/r15_eco_on_c3.rst`), and mutants 0, 10, 95
+and 103, which new bench checks catch (`runs/r07_mutants.rst`).
+
+Open: the `rtl` failure of S-C4 in `signoff/pending`. In its place
+stand the equiv proof of C4's final netlist against the synthesized
+netlist, which is byte for byte that of C3 (compared with `cmp`), the
+rtl pass on C3's final netlist (7 of 7, with 175 of 35,941 points
+resting on 20,000 random cycles), and the simulations of C4's final
+netlist: the bench in S-C4's gate-level runs (22 of 22), `make scan-sim`
+and `make bist-sim`. The ECO stage's first choice, a route of the touched nets
+alone, grew to 917,916 markers on C3 as it had on C2; the stage closes
+only by routing every wire again on its guides, which costs a full
+detailed route. C4 needed no repair, so its ECO stage passed the routed
+database on unchanged. The port-register skew of C4 keeps 0.2 ps of its
+45.5 ps limit. The kit has no antenna rules, so no antenna repair runs,
+and no LVS deck, so LVS traces metal to the cells' pins. Mutants 29, 30
+and 109 survive the draw, and `runs/r07_mutants.rst` argues that each
+changes no output.
 
 ## Hand-off views
 
