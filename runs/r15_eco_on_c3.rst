@@ -90,3 +90,40 @@ The touched-net route, the first choice of the stage, did not work on
 this database. The stage still closes its misses by the third try, at
 the cost of a full detailed route. The other sign-off groups (DRC, LVS,
 equivalence, power and drop) were not run on E-C3.
+
+Full sign-off run S-E-C3
+========================
+
+After run C4 had failed the rtl check (``r16_c4_clean_signoff.rst``),
+the whole sign-off run was made on E-C3: ``signoff run
+signoff/tenaya_dls.toml -D build=`` the E-C3 folder, ``-j 8``, from a
+checkout of commit 1b3ffed whose ``signoff/pending`` was emptied, since
+a pending row under which nothing fails is itself a failure. The
+synthesized netlist is that of C3. Every group passed:
+
+.. code-block:: text
+
+    PASS  rtl          7 of 7 items passed, 1546 s
+    PASS  mutants      2 of 2 items passed, 1303 s
+    PASS  gatesim      22 of 22 items passed, 708 s
+    SIGNOFF PASS tenaya_dls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+=====================================  ==========
+Figure                                 S-E-C3
+=====================================  ==========
+Setup WNS at SS (func, bist)           +17.0 ps
+Hold WNS at FF / TT / SS               +3.8 / +13.5 / +20.9 ps
+Port-register skew at SS               43.4 ps
+Clock-pin slew at TT                   42.9 ps
+Worst slew at SS                       304.2 ps
+IR drop, worst rail                    1.68%
+Power at the workload                  97.0 mW
+Placed cells                           92,398
+rtl                                    7 of 7, 175 of 35,941 points on random cycles
+=====================================  ==========
+
+E-C3 is therefore a routed database that the sign-off command passes.
+It is not the result of one ``make signoff``: C3 was built at commit
+b0dd1e1, the ECO stage ran at fa98c29 and finish at 22ae47a, so the
+project's own rule for sign-off, one clean run that passes, is not met
+by it.

@@ -150,6 +150,10 @@ R-C3, commit dbd57b7                           C3          pass, 7 of 7, 424 s
 
 The failure therefore does not come from the macro model of the bench,
 from a time-out, or from the commit's configuration, and the tool's own
-proofs contradict it. Its cause inside the check was not found. It
+proofs contradict it. The full sign-off run on E-C3, C3 with 24 ECO
+buffers, passes rtl with 7 of 7 items (``r15_eco_on_c3.rst``). Against
+C3, the final netlist of C4 uses five cells of masters that C3 does not
+(one AO21x2 in RVT, one BUFx12, one INVx6 and two OR2x2 in SLVT); whether
+they matter to the check was not tried. Its cause inside the check was not found. It
 stands in ``signoff/pending`` as a fault of the check, and the block is
 not signed off.

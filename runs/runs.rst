@@ -216,3 +216,13 @@ and end caps.
      - 0 (judged rules)
      - 12,369
      - ``r16_c4_clean_signoff.rst``
+   * - S-E-C3
+     - full sign-off on E-C3: SIGNOFF PASS (not one make signoff)
+     - 92,398
+     - +17.0 (sign-off, SS)
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0 (judged rules)
+     - 12,352
+     - ``r15_eco_on_c3.rst``

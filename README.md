@@ -18,7 +18,11 @@ final netlist with the RTL (`rtl`). The same check passes on the layout
 of run C3, made from the byte-identical synthesized netlist, and the
 equivalence of C4's final netlist with that synthesized netlist is
 proved, so `signoff/pending` lists the failure as a fault of the check
-(`runs/r16_c4_clean_signoff.rst`). The RTL is frozen (see below).
+(`runs/r16_c4_clean_signoff.rst`). The routed database E-C3, which is
+C3 after the ECO stage, passes every group (SIGNOFF PASS in run S-E-C3,
+`runs/r15_eco_on_c3.rst`), but it was built over three commits and not
+by one `make signoff`, so it does not meet the project's rule for
+sign-off. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -92,7 +96,8 @@ netlist, which is byte for byte that of C3 (compared with `cmp`), the
 rtl pass on C3's final netlist (7 of 7, with 175 of 35,941 points
 resting on 20,000 random cycles), and the simulations of C4's final
 netlist: the bench in S-C4's gate-level runs (22 of 22), `make scan-sim`
-and `make bist-sim`. The ECO stage's first choice, a route of the touched nets
+and `make bist-sim`. The full sign-off run on E-C3, whose netlist comes
+from the same synthesized netlist, passes rtl with 7 of 7 items. The ECO stage's first choice, a route of the touched nets
 alone, grew to 917,916 markers on C3 as it had on C2; the stage closes
 only by routing every wire again on its guides, which costs a full
 detailed route. C4 needed no repair, so its ECO stage passed the routed
