@@ -175,7 +175,9 @@ the ECO stage on the routed database, finish (final database, netlist,
 SPEF, GDS), the hand-off views, the project's own checks (four-state
 reset run, floorplan and SLVT checks, scan shift and BIST simulations on
 the final netlist), and the full sign-off run, whose figures go to
-`runs/signoff.csv`. Detailed routing needs about 35 GB of memory.
+`runs/signoff.csv`. Run C4 took 2 hours 3 minutes on 8 cores, with
+nothing for the ECO stage to repair, and detailed routing needs about
+35 GB of memory.
 
 The ECO stage (`make eco`) extracts the routed database and repairs slew,
 capacitance, setup and hold only where one is missed. With nothing to
