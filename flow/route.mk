@@ -85,6 +85,16 @@ $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/eco.odb $(ROUTE_SDC) flow/finish.tcl \
                         $(ROUTE_DIR)/settings/finish.tcl
 	$(call route_stage,finish,$@)
 
-# Picture of the routed signal layers, copied to runs/layout.png by hand
-$(ROUTE_DIR)/final.png: $(ROUTE_DIR)/final.odb flow/gds_image.py
-	klayout -zz -r flow/gds_image.py -rd gds=$(ROUTE_DIR)/final.gds -rd image=$@ -rd width=800
+# Floorplan picture of the final database with the cells coloured by
+# unit. runs/layout.png is copied from it by hand, made with
+# LAYOUT_IMAGE_RUN set to the run's name. KLayout runs with an offscreen
+# GUI platform because Qt draws the labels.
+LAYOUT_IMAGE_RUN ?= $(ROUTE_DIR)/final.odb
+
+$(ROUTE_DIR)/final.png: $(ROUTE_DIR)/final.odb flow/config.tcl flow/floorplan_image.tcl flow/layout_image.py
+	@rm -f $@
+	LAYOUT_IMAGE_RUN="$(LAYOUT_IMAGE_RUN)" $(OPENROAD_RUN) flow/floorplan_image.tcl \
+	  > $(ROUTE_DIR)/floorplan_image.log 2>&1 || (tail -20 $(ROUTE_DIR)/floorplan_image.log; exit 1)
+	@grep -E "^floorplan_image: " $(ROUTE_DIR)/floorplan_image.log
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_image.py \
+	  -rd shapes=$(ROUTE_DIR)/final_shapes.txt -rd image=$@ -rd width=800
