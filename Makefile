@@ -49,11 +49,12 @@ signoff-early: $(BUILD)/pnr/place.odb
 	signoff run $(CONFIG) --early $(BUILD)/pnr/place.odb
 
 # The whole flow to GDS with its ECO stage, the hand-off views, the
-# project's own checks and simulations on the final netlist, and the
-# full sign-off run, whose figures go to runs/signoff.csv
+# floorplan picture, the project's own checks and simulations on the
+# final netlist, and the full sign-off run, whose figures go to
+# runs/signoff.csv
 SIGNOFF_CORES ?= 8
 
-signoff: finish views four-state check_floorplan check-vt scan-sim bist-sim
+signoff: finish views layout-image four-state check_floorplan check-vt scan-sim bist-sim
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record
 
 ci: check-model four-state signoff-function place check_floorplan check-vt signoff-early

@@ -93,9 +93,11 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # Setup repair can take out buffers that the first pass put in for slew.
 # That pass can then split a critical net with a weak fanout buffer (-58
 # ps in run C3b), so setup and hold are repaired once more after it.
+# This last setup pass keeps every buffer, because removing one undid the
+# wire-length repeaters again (the 135 um port net of run C4).
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin \
   -max_wire_length $repair_wire_length
-repair_timing -setup -setup_margin $repair_setup_margin -verbose
+repair_timing -setup -setup_margin $repair_setup_margin -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 global_route -start_incremental
