@@ -511,7 +511,9 @@ The Liberty slew limit is 320 ps at every corner. A wire longer than
 BUFx2 port buffer drove 189 um of routed wire, mostly on M6, to one load
 with 385 ps of slew at SS. Slew grows faster than length, so 100 um keeps
 such a net under 385 x 100 / 189 = 204 ps, inside the limit less the 20%
-repair margin (256 ps).
+repair margin (256 ps). Setup repair may remove such a repeater, so
+repair_design runs again after the first setup repair, and the last setup
+repair keeps every buffer.
 
 8 Power
 =======
