@@ -222,6 +222,29 @@ if {$view_corner eq ""} {
 
   set lib_file $views_dir/${design_name}_$view_corner.lib
   write_timing_model -library_name ${design_name}_$view_corner -cell_name $design_name $lib_file
+
+  # The model lists the supply ports as signal inputs, which a parent
+  # would wire as signals. They become supply pins, as in the abstract.
+  set stream [open $lib_file]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\n([ \t]*)nom_voltage\s*:\s*([0-9.]+);\n} $text line indent voltage]} {
+    error "views: no nominal voltage in $lib_file"
+  }
+  set text [string map [list $line \
+    "$line${indent}voltage_map ($power_net, $voltage);\n${indent}voltage_map ($ground_net, 0);\n"] $text]
+  foreach {net type} [list $power_net primary_power $ground_net primary_ground] {
+    set signal_pin [format "    pin(\"%s\") \{\n      direction : input;\n      capacitance : 0.0000;\n    \}\n" $net]
+    set supply_pin [format "    pg_pin(\"%s\") \{\n      voltage_name : %s;\n      pg_type : %s;\n    \}\n" $net $net $type]
+    if {[string first $signal_pin $text] < 0} {
+      error "views: no $net pin in $lib_file"
+    }
+    set text [string map [list $signal_pin $supply_pin] $text]
+  }
+  set stream [open $lib_file w]
+  puts -nonewline $stream $text
+  close $stream
+
   puts "views: $lib_file, functional mode at $view_corner"
 }
 
