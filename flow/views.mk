@@ -5,19 +5,35 @@
 
 ROUTE_DIR     ?= build/route
 VIEWS_DIR     ?= build/views
-VIEWS_THREADS ?= 4
+VIEWS_JOBS    ?= 2
+VIEWS_THREADS ?= 2
 OPENROAD      ?= openroad
 VIEWS_RUN      = ROUTE_DIR=$(ROUTE_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS) \
                  $(OPENROAD) -no_init -no_splash -exit
 
 VIEWS_CORNERS := SS TT FF
-VIEWS_SDC     := $(foreach mode,func bist shift capture,constraints/tenaya_dls_$(mode).sdc) \
+VIEWS_MODES   := func bist shift capture
+VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),constraints/tenaya_dls_$(mode).sdc) \
                  constraints/tenaya_dls_common.tcl
 
-.PHONY: views
+# Stand-alone constraints by mode and corner
+STANDALONE_SDC := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+                    $(VIEWS_DIR)/tenaya_dls_$(mode)_$(corner).sdc))
 
-views: $(VIEWS_DIR)/tenaya_dls.lef \
-       $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tenaya_dls_$(corner).lib)
+.PHONY: views views-files
+
+# The views are made by a make of this file alone, which sees the routed
+# database as a plain file and so never starts the flow again. It runs
+# two sessions at a time on two threads each. A session spends most of
+# its time on one thread, reading parasitics or resolving budgets, so
+# this halves the run time at four threads in all, and two sessions stay
+# under 4 GB.
+views: $(ROUTE_DIR)/final.odb
+	$(MAKE) --no-print-directory -f flow/views.mk -j$(VIEWS_JOBS) views-files
+
+views-files: $(VIEWS_DIR)/tenaya_dls.lef \
+             $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tenaya_dls_$(corner).lib) \
+             $(STANDALONE_SDC)
 
 # ==================================================================
 # Settings
@@ -39,21 +55,52 @@ $(VIEWS_DIR)/settings.tcl: flow/config.tcl
 # Sessions
 # ==================================================================
 
-# A failed session leaves no view behind, and shows its log's end
+# A failed session leaves no view behind, and shows its log's end.
+# Arguments: environment, target, log name, script, tool (openroad if
+# left empty).
 define views_session
 	@mkdir -p $(VIEWS_DIR)/logs
 	@rm -f $(2)
-	$(1) $(VIEWS_RUN) flow/views.tcl > $(VIEWS_DIR)/logs/$(3).log 2>&1 \
+	$(1) $(if $(5),ROUTE_DIR=$(ROUTE_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS) $(5),$(VIEWS_RUN)) \
+	  $(4) > $(VIEWS_DIR)/logs/$(3).log 2>&1 \
 	  || (rm -f $(2); tail -20 $(VIEWS_DIR)/logs/$(3).log; exit 1)
-	@grep -E "^views: " $(VIEWS_DIR)/logs/$(3).log || true
+	@grep -E "^(views|standalone|readback): " $(VIEWS_DIR)/logs/$(3).log || true
 endef
 
 # Abstract, pin order and the copies of netlist, SPEF, GDS and SDC
 $(VIEWS_DIR)/tenaya_dls.lef: $(ROUTE_DIR)/final.odb $(VIEWS_SDC) flow/views.tcl \
                              $(VIEWS_DIR)/settings.tcl
-	$(call views_session,,$@,abstract)
+	$(call views_session,,$@,abstract,flow/views.tcl)
 
 # Timing model of one corner per session
 $(VIEWS_DIR)/tenaya_dls_%.lib: $(ROUTE_DIR)/final.odb $(VIEWS_SDC) flow/views.tcl \
                                $(VIEWS_DIR)/settings.tcl
-	$(call views_session,VIEW_CORNER=$*,$@,liberty_$*)
+	$(call views_session,VIEW_CORNER=$*,$@,liberty_$*,flow/views.tcl)
+
+# ==================================================================
+# Sequential libraries
+# ==================================================================
+
+# A clock gate held open (ENA or SE at 1, as in the scan modes) passes no
+# rising edge in OpenSTA with the kit's views, since the condition of its
+# falling arc also disables the default arc, and its registers go
+# untimed. Sign-off times them, so the stand-alone constraints and their
+# read-back take copies with that condition removed. A copy with nothing
+# removed fails.
+SEQ_LIBS := $(foreach flavour,LVT RVT SLVT,$(foreach corner,$(VIEWS_CORNERS),\
+              $(VIEWS_DIR)/liberty/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
+
+$(VIEWS_DIR)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed -z 's/\(combinational_fall;\s*\)when : "(ENA) + (!ENA \* SE)";/\1/g' $< > $@.part
+	@if cmp -s $< $@.part; then rm -f $@.part; echo "views: no clock gate arc mended in $<"; exit 1; fi
+	@mv $@.part $@
+
+# ==================================================================
+# Stand-alone constraints
+# ==================================================================
+
+# One session for each mode and corner, named tenaya_dls_MODE_CORNER.sdc
+$(STANDALONE_SDC): $(VIEWS_DIR)/tenaya_dls_%.sdc: $(ROUTE_DIR)/final.odb $(VIEWS_SDC) \
+                   flow/standalone_sdc.tcl $(VIEWS_DIR)/settings.tcl $(SEQ_LIBS)
+	$(call views_session,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)),$@,sdc_$*,flow/standalone_sdc.tcl)
