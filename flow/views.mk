@@ -16,11 +16,13 @@ VIEWS_MODES   := func bist shift capture
 VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),constraints/tenaya_dls_$(mode).sdc) \
                  constraints/tenaya_dls_common.tcl
 
-# Stand-alone constraints by mode and corner
-STANDALONE_SDC := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
-                    $(VIEWS_DIR)/tenaya_dls_$(mode)_$(corner).sdc))
+# Stand-alone constraints by mode and corner, and the corners read back
+STANDALONE_SDC   := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+                      $(VIEWS_DIR)/tenaya_dls_$(mode)_$(corner).sdc))
+READBACK_CORNERS := SS FF
+STA              ?= sta
 
-.PHONY: views views-files
+.PHONY: views views-files views-readback
 
 # The views are made by a make of this file alone, which sees the routed
 # database as a plain file and so never starts the flow again. It runs
@@ -33,7 +35,10 @@ views: $(ROUTE_DIR)/final.odb
 
 views-files: $(VIEWS_DIR)/tenaya_dls.lef \
              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tenaya_dls_$(corner).lib) \
-             $(STANDALONE_SDC)
+             $(STANDALONE_SDC) \
+             $(VIEWS_DIR)/readback.txt
+
+views-readback: $(VIEWS_DIR)/readback.txt
 
 # ==================================================================
 # Settings
@@ -104,3 +109,30 @@ $(VIEWS_DIR)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 $(STANDALONE_SDC): $(VIEWS_DIR)/tenaya_dls_%.sdc: $(ROUTE_DIR)/final.odb $(VIEWS_SDC) \
                    flow/standalone_sdc.tcl $(VIEWS_DIR)/settings.tcl $(SEQ_LIBS)
 	$(call views_session,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)),$@,sdc_$*,flow/standalone_sdc.tcl)
+
+# ==================================================================
+# Read-back
+# ==================================================================
+
+# Flat timing of the hand-off netlist and SPEF under the stand-alone
+# constraints, one corner per session
+$(VIEWS_DIR)/readback/flat_%.txt: $(VIEWS_DIR)/tenaya_dls.lef \
+                                  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/tenaya_dls_$(mode)_%.sdc) \
+                                  flow/views_readback.tcl flow/views_dma.tcl $(SEQ_LIBS)
+	$(call views_session,VIEW_CORNER=$*,$@,readback_$*,flow/views_readback.tcl,$(STA) -threads $(VIEWS_THREADS) -no_init -no_splash -exit)
+
+# The abstract and the timing model of a corner in a parent, compared
+# with the flat figures where the corner is read back. The unused DMA
+# ports come from the flat netlist at SS.
+$(VIEWS_DIR)/readback/parent_%.txt: $(VIEWS_DIR)/tenaya_dls.lef $(VIEWS_DIR)/tenaya_dls_%.lib \
+                                    $(VIEWS_DIR)/tenaya_dls_func_%.sdc $(VIEWS_DIR)/readback/flat_SS.txt \
+                                    flow/views_parent.tcl flow/views_dma.tcl
+	$(call views_session,VIEW_CORNER=$* VIEW_COMPARE=$(if $(filter $*,$(READBACK_CORNERS)),1,0),$@,parent_$*,flow/views_parent.tcl)
+
+$(foreach corner,$(READBACK_CORNERS),$(VIEWS_DIR)/readback/parent_$(corner).txt): \
+  $(VIEWS_DIR)/readback/parent_%.txt: $(VIEWS_DIR)/readback/flat_%.txt
+
+$(VIEWS_DIR)/readback.txt: $(foreach corner,$(READBACK_CORNERS),$(VIEWS_DIR)/readback/flat_$(corner).txt) \
+                           $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/readback/parent_$(corner).txt)
+	cat $^ > $@.part
+	@mv $@.part $@
