@@ -164,7 +164,7 @@ close $stream
 set figures [dma_figures $unused]
 
 set lines {}
-lappend lines "Timing model $design_name\_$corner.lib and abstract $design_name.lef in a parent (ps)"
+lappend lines "Timing model ${design_name}_$corner.lib and abstract $design_name.lef in a parent (ps)"
 lappend lines "Pins: [llength $abstract_pins] in the abstract and in the model, $applied constraints" ""
 
 if {$compare} {
