@@ -211,33 +211,31 @@ proc section_title {file line} {
   return ""
 }
 
-# Section of the last statement outside a procedure, reason from the
-# innermost line, else from the procedure, else from the outer lines.
-# Every frame names a procedure, since the flow script itself runs
-# inside the tool's include_file, so only a procedure of the same file
-# counts.
+# Section of the last statement outside a procedure. The reason joins
+# the comments over each line that led to the command, outermost first,
+# and takes the procedure's own comment where its line has none. Every
+# frame names a procedure, since the flow script itself runs inside the
+# tool's include_file, so only a procedure of the same file counts.
 proc placement {sites} {
   set sites [lmap site $sites {
     lassign $site file line name
     expr {[proc_line $file $name] < 0 ? [list $file $line ""] : $site}
   }]
   set section ""
+  set reason {}
   foreach site $sites {
     lassign $site file line name
     if {$name eq ""} {
       set section [section_title $file $line]
     }
-  }
-  set reason {}
-  foreach site [lreverse $sites] {
-    lassign $site file line name
-    set reason [comment_above $file $line]
-    if {![llength $reason] && $name ne ""} {
-      set reason [comment_above $file [proc_line $file $name]]
+    set block [comment_above $file $line]
+    if {![llength $block] && $name ne ""} {
+      set block [comment_above $file [proc_line $file $name]]
     }
-    if {[llength $reason]} {
-      break
+    if {[llength $block] && [llength $reason]} {
+      lappend reason "#"
     }
+    lappend reason {*}$block
   }
   return [list $section $reason]
 }
