@@ -11,10 +11,21 @@ Run V-C4: stand-alone constraints and the views read back
 read unchanged, in a build folder of its own. Besides the abstract, the
 timing models and the copies, it now writes one stand-alone SDC for
 each mode and corner and reads them and the views back. The run used
-commit 5cc29aa, two sessions at a time on two threads each, and took
-10 min 47 s on a machine shared with another flow run (load average 10
-to 11). The sessions took 53 to 100 s each there, against 35 to 43 s
-when the machine was quiet.
+commit 772e5c3, two sessions at a time on two threads each, and took
+8 min 59 s on a machine shared with another flow run (load average 9
+to 11). The table gives its sessions. On a quieter machine one such
+session took 35 to 43 s. An earlier run of commit 5cc29aa gave the same
+figures in 10 min 47 s.
+
+==========================================  ========  ==========
+Sessions                                    Count     Time each
+==========================================  ========  ==========
+Abstract and copies                         1         13 s
+Timing model, one corner                    3         71 to 84 s
+Stand-alone SDC, one mode and corner        12        48 to 71 s
+Flat read-back, one corner, four modes      2         75 to 78 s
+Views in a parent, one corner               3         under 1 s
+==========================================  ========  ==========
 
 .. code-block:: text
 
@@ -22,7 +33,7 @@ when the machine was quiet.
     readback: shift SS setup 632.041 hold 26.427
     readback: func FF setup 180.026 hold 6.273
     readback: shift FF setup 770.256 hold 6.273
-    real    10m47.337s
+    real    8m58.823s
 
 1 Stand-alone constraints
 =========================
