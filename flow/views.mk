@@ -35,6 +35,7 @@ views: $(ROUTE_DIR)/final.odb
 
 views-files: $(VIEWS_DIR)/tenaya_dls.lef \
              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tenaya_dls_$(corner).lib) \
+             $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tenaya_dls_clocks_$(corner).txt) \
              $(STANDALONE_SDC) \
              $(VIEWS_DIR)/readback.txt
 
@@ -81,6 +82,11 @@ $(VIEWS_DIR)/tenaya_dls.lef: $(ROUTE_DIR)/final.odb $(VIEWS_SDC) flow/views.tcl 
 $(VIEWS_DIR)/tenaya_dls_%.lib: $(ROUTE_DIR)/final.odb $(VIEWS_SDC) flow/views.tcl \
                                $(VIEWS_DIR)/settings.tcl
 	$(call views_session,VIEW_CORNER=$*,$@,liberty_$*,flow/views.tcl)
+
+# Clock insertion delay and port-register arrival, one corner per session
+$(VIEWS_DIR)/tenaya_dls_clocks_%.txt: $(ROUTE_DIR)/final.odb $(VIEWS_SDC) flow/clock_report.tcl \
+                                      $(VIEWS_DIR)/settings.tcl
+	$(call views_session,VIEW_CORNER=$*,$@,clocks_$*,flow/clock_report.tcl)
 
 # ==================================================================
 # Sequential libraries

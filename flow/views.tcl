@@ -33,6 +33,7 @@ if {$view_corner eq ""} {
   file copy -force $route_dir/final.v    $views_dir/$design_name.v
   file copy -force $route_dir/final.spef $views_dir/$design_name.spef
   file copy -force $route_dir/final.gds  $views_dir/$design_name.gds
+  file copy -force $build_dir/scan_chains.txt $views_dir/${design_name}_scan_chains.txt
 
   # Mode constraints and the file that they share
   foreach mode {func bist shift capture} {

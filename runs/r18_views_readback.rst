@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------
-.. r17_views_readback.rst
+.. r18_views_readback.rst
 .. Stand-alone constraints and the hand-off views read back
 .. ------------------------------------------------------------------
 
