@@ -8,54 +8,55 @@ that the colour front panel and the monochrome rear panel together show the
 frame. It is one flat block, `tenaya_dls`, in ASAP7 at 1.1 GHz, with ten
 SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP.
 
-![Routed layout of run C4, signal layers M2 to M7](runs/layout.png)
+![Floorplan of run C6: the ten SRAM macros (u_ls line stores, u_ds delay stores, u_bs blur rows, u_ss statistics row), standard cells coloured by unit, and the notch](runs/layout.png)
 
-The block is **not signed off**. It is taken from RTL to GDS by the
-project's own Yosys and OpenROAD scripts in one `make signoff` from a
-fresh clone (run C4), whose sign-off run S-C4 passes 27 groups, every
-mode at SS, TT and FF included, and fails one: the comparison of the
-final netlist with the RTL (`rtl`). The same check passes on the layout
-of run C3, made from the byte-identical synthesized netlist, and the
-equivalence of C4's final netlist with that synthesized netlist is
-proved, so `signoff/pending` lists the failure as a fault of the check
-(`runs/r16_c4_clean_signoff.rst`). The routed database E-C3, which is
-C3 after the ECO stage, passes every group (SIGNOFF PASS in run S-E-C3,
-`runs/r15_eco_on_c3.rst`), but it was built over three commits and not
-by one `make signoff`, so it does not meet the project's rule for
-sign-off. The RTL is frozen (see below).
+## Release 1.0
+
+Release 1.0 is commit c55fffb. Run C6 built it with one `make signoff`
+from a fresh clone into an empty build folder, and the sign-off run at
+its end, S-C6, gives **SIGNOFF PASS** with all 28 applicable groups
+passing in every mode at SS, TT and FF, with nothing pending. The
+project's own checks in the same make passed as well: four-state reset,
+floorplan and SLVT checks, scan shift and BIST simulations on the final
+netlist, and the read-back of the stand-alone constraints and views. On
+the same build, `signoff run signoff/tenaya_dls.toml --release` (run
+R-C6) passes. Run C5, an earlier clean `make signoff` of commit
+b75317b with the same flow, gave SIGNOFF PASS first (S-C5). Both runs
+are recorded in `runs/r19_c5_c6_release.rst`. The block is signed off
+against the limits of the specification. The points below that no check
+covers are listed under "Not checked".
 
 ## Targets and results
 
 The table below gives each target of the specification against the
-latest measured figure and the run that produced it. Run C4 is one `make
-signoff` from a fresh clone of commit dbd57b7 into an empty build folder,
-and S-C4 is the sign-off run that ends it
-(`runs/r16_c4_clean_signoff.rst`, figures in `runs/signoff.csv`).
+figure of the release run and the run that produced it. S-C6 figures
+are in `runs/signoff.csv`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS, every mode | met | WNS +15.5 ps (func, bist), +632 ps (shift, capture) | S-C4 |
-| Hold at SS, TT and FF, every mode | met | WNS +6.3 ps (FF), +14.5 ps (TT), +26.4 ps (SS) | S-C4 |
-| Clock-pin slew at TT | at most 60 ps | 41.4 ps | S-C4 |
-| Port registers from the mean clock arrival | 45.5 ps | 45.3 ps | S-C4 |
-| Slew at SS (Liberty limit) | at most 320 ps | 0 pins over, worst 289 ps | S-C4 |
-| Static IR drop at the workload | 2.4% per rail | 1.64% (11.4 mV) | S-C4 |
-| Power at the workload | none | 97.1 mW, of it 73.9 mW in the macros | S-C4 |
-| DRC, LVS, router | clean | clean (LVS traces metal only, the kit has no deck) | S-C4 |
-| Equivalence, final netlist to synthesis | proved | 11,227 of 11,227 registers and 257 of 257 outputs proved | S-C4 |
-| Equivalence, final netlist to RTL | proved | **fails**: 2 outputs and 3,190 registers unmatched or differing (see below) | S-C4 |
+| Setup at SS, every mode | met | WNS +19.2 ps (func, bist), +632 ps (shift, capture) | S-C6 |
+| Hold at SS, TT and FF, every mode | met | WNS +7.0 ps (FF), +15.6 ps (TT), +28.0 ps (SS) | S-C6 |
+| Clock-pin slew at TT | at most 60 ps | 43.6 ps | S-C6 |
+| Port registers from the mean clock arrival | 45.5 ps | 44.4 ps | S-C6 |
+| Slew at SS (Liberty limit) | at most 320 ps | 0 pins over, worst 291 ps | S-C6 |
+| Port nets over 100 um | none (specification 7) | 0 of 1,064 | C6, finish |
+| Static IR drop at the workload | 2.4% per rail | 1.64% (11.4 mV, VSS), 1.47% (VDD) | S-C6 |
+| Power at the workload | none | 97.1 mW, of it 73.9 mW in the macros (estimate) | S-C6 |
+| DRC, LVS, router | clean | clean (LVS traces metal only, the kit has no deck) | S-C6 |
+| Equivalence, final netlist to synthesis | proved | 11,227 of 11,227 registers and 257 of 257 outputs | S-C6 |
+| Equivalence, final netlist to RTL | proved | 257 of 257 outputs, 11,374 of 11,548 registers proved, the rest by 20,000 random cycles (see below) | S-C6 |
 | Rear row at W = 960 (`row_cycles`) | at most 485 cycles | 482 | bench `+test=workload` |
 | Front row at 3840 (`front_row_cycles`) | at most 3,878 cycles | 3,843 | bench `+test=workload` |
 | Front latency (`front_latency`) | at most 13 cycles | 6 | bench `+test=workload` |
 | BIST run (`bist_cycles`) | at most 2,999 cycles | 2,567 | bench `+test=bist` |
-| BIST on the final netlist, each macro corrupted | reported at the right address | 82 of 82 runs pass | C4, `make bist-sim` |
-| Scan shift on the final netlist | every chain flushes | 16 of 16 chains | C4, `make scan-sim` |
-| Utilization of the L | 52% | 52.40% (251.4 x 251.4 um, die area 63,202 um2 by its bounding box) | C4, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% | 0.34% | C4, `scripts/check_vt.tcl` |
-| Scan chains | 16, lengths within one flop | 16 chains of 701 to 702 | C4 |
-| Coverage of lines and branches | 90% | 99.8% and 97.8% | S-C4 |
-| Mutants caught | locked bars | 93.3% of all, 95.0% in control logic | S-C4 (`runs/r07_mutants.rst`) |
-| Instances | about 48,000 (estimate) | 92,618 cells and 5,436 taps routed | C4, `runs/r01_first_synthesis.rst` |
+| BIST on the final netlist, each macro corrupted | reported at the right address | 82 of 82 runs pass | C6, `make bist-sim` |
+| Scan shift on the final netlist | every chain flushes | 16 of 16 chains | C6, `make scan-sim` |
+| Utilization of the L | 52% | 52.40% (251.4 x 251.4 um, die area 63,202 um2 by its bounding box) | C6, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% | 0.34% | C6, `scripts/check_vt.tcl` |
+| Scan chains | 16, lengths within one flop | 16 chains of 701 to 702 | C6 |
+| Coverage of lines and branches | 90% | 99.8% and 97.8% | S-C6 |
+| Mutants caught | locked bars | 93.3% of all, 95.0% in control logic | S-C6 (`runs/r07_mutants.rst`) |
+| Instances | about 48,000 (estimate) | 92,620 cells and 5,436 taps routed | C6, `runs/r01_first_synthesis.rst` |
 
 The instance count is far over the estimate. The rear-row goal needs
 LANES = 2, the products of the filters and the front solver cost more
@@ -74,43 +75,57 @@ limits), an L of 47,402 um2 and an L core of 47,130 um2 (specification
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (`doc/`, with the
-review of the architecture changes as rows R3-1 to R3-5), the bit-exact
-reference model, the RTL, the testbench (eleven runs) with coverage and
-mutants in CI, the mode constraints, synthesis, floorplan, power grid on
-a 50 um bump checkerboard, scan insertion, placement, clock trees,
-routing on M2 to M7, the final netlist, SPEF and GDS, the hand-off views,
-and the project's own checks: the four-state reset run, the floorplan,
-supply, pin and chain check, the SLVT check, the scan shift simulation
-and the BIST simulation with corrupted macros.
+Closed: the specification, interface, integration notes and review
+table (`doc/`), the bit-exact reference model, the RTL, the testbench
+(eleven runs) with coverage and mutants in CI, the mode constraints and
+their stand-alone versions, synthesis, floorplan, power grid on a 50 um
+bump checkerboard, scan insertion, placement, clock trees, routing on
+M2 to M7, the ECO stage, the final netlist, SPEF and GDS, the hand-off
+views with their read-back, and the project's own checks.
 
-Closed since run C3: the slew misses on the long `dma_spix_data` port
-nets (repair now buffers every wire over 100 um, and C4 has no load over
-289 ps at SS and one port net over 100 um, at 88 ps), the ECO stage on
-the routed database (`runs/r15_eco_on_c3.rst`), and mutants 0, 10, 95
-and 103, which new bench checks catch (`runs/r07_mutants.rst`).
+Closed in the release work: the comparison of the final netlist with
+the RTL, which failed in S-C4 (`runs/r17_rtl_by_stage.rst`). Taken
+stage by stage, it turned on the last setup repair at global route,
+whose changes keep the function (pin swaps on symmetric gates and
+buffers) but which also removed the wire-length repeaters that
+repair_design had just placed. That repair now keeps every buffer, and
+C5 and C6 have no port net over 100 um. The check's own fault on C4's
+netlist was not found.
 
-Open: the `rtl` failure of S-C4 in `signoff/pending`. In its place
-stand the equiv proof of C4's final netlist against the synthesized
-netlist, which is byte for byte that of C3 (compared with `cmp`), the
-rtl pass on C3's final netlist (7 of 7, with 175 of 35,941 points
-resting on 20,000 random cycles), and the simulations of C4's final
-netlist: the bench in S-C4's gate-level runs (22 of 22), `make scan-sim`
-and `make bist-sim`. The full sign-off run on E-C3, whose netlist comes
-from the same synthesized netlist, passes rtl with 7 of 7 items. The ECO stage's first choice, a route of the touched nets
-alone, grew to 917,916 markers on C3 as it had on C2; the stage closes
-only by routing every wire again on its guides, which costs a full
-detailed route. C4 needed no repair, so its ECO stage passed the routed
-database on unchanged. The port-register skew of C4 keeps 0.2 ps of its
-45.5 ps limit. The kit has no antenna rules, so no antenna repair runs,
-and no LVS deck, so LVS traces metal to the cells' pins. Mutants 29, 30
-and 109 survive the draw, and `runs/r07_mutants.rst` argues that each
-changes no output.
+Open: the ECO stage's first choice, a route of the touched nets alone,
+grew to 917,916 markers on C3 as it had on C2, so the stage closes only
+by routing every wire again on its guides, which costs a full detailed
+route (`runs/r15_eco_on_c3.rst`). C5 and C6 needed no repair, so their
+ECO stage passed the routed database on unchanged. The port-register
+skew keeps 1.1 ps of its 45.5 ps limit. Mutants 29, 30 and 109 survive
+the draw, and `runs/r07_mutants.rst` argues that each changes no output.
+
+## Not checked
+
+- LVS: the kit has no LVS deck, so the sign-off command traces the GDS's
+  metal and vias to the cells' pins and extracts no device.
+- Antennas: the kit has no antenna rules, so no antenna check or repair
+  runs.
+- SRAM timing and power: the fakeram macros have one typical view, used
+  at every corner with a 10% derate, so every path through a macro, the
+  macros' power and the IR drop are estimates.
+- RTL equivalence: 174 of 35,941 compare points of S-C6 rest on 20,000
+  random cycles, not on a proof.
+- DRC: the deck ran on 136 of the die's 676 windows, and markers of
+  the 17 rules that stock blocks also break are not judged.
+- Scan: no ATPG was run, so there are no patterns and no fault coverage.
+- Timing models: they cover the functional mode only. At the DMA ports
+  their setup and hold read 15 to 41 ps low and their earliest
+  clock-to-output 13 to 164 ps late against flat timing (run V-C4,
+  `runs/r18_views_readback.rst`). Panel, AHB-Lite, TAP and scan ports
+  were not compared, and TT was not read back flat.
 
 ## Hand-off views
 
 `make views` writes the views of the routed block into `build/views/`
-from `build/route/final.odb` and the files of the same run.
+from `build/route/final.odb` and the files of the same run, and reads
+the constraints and views back. `doc/integration.rst` is their
+datasheet for chip integration.
 
 | View | Path |
 |---|---|
@@ -120,16 +135,24 @@ from `build/route/final.odb` and the files of the same run.
 | Netlist (without fill and tap cells) | `build/views/tenaya_dls.v` |
 | Parasitics (SPEF) | `build/views/tenaya_dls.spef` |
 | Constraints by mode | `build/views/tenaya_dls_func.sdc`, `tenaya_dls_bist.sdc`, `tenaya_dls_shift.sdc`, `tenaya_dls_capture.sdc`, with `tenaya_dls_common.tcl` |
+| Stand-alone constraints by mode and corner | `build/views/tenaya_dls_MODE_CORNER.sdc` (12 files) |
+| Sequential Liberty for the scan modes | `build/views/liberty/asap7sc7p5t_SEQ_*.lib` |
 | Pin order (port, edge, layer, x, y in um) | `build/views/tenaya_dls_pins.txt` |
+| Scan chains | `build/views/tenaya_dls_scan_chains.txt` |
+| Clock insertion delay per corner | `build/views/tenaya_dls_clocks_SS.txt`, `_TT.txt`, `_FF.txt` |
+| Read-back of constraints and models | `build/views/readback.txt` |
 
 The abstract covers M1 to M8 over the L and leaves the notch free. VDD
 and VSS are pins on the M9 straps, where the bumps land. Each timing
 model is written in a session of its own from the extracted parasitics,
 with the clock ports undriven and without derates and clock uncertainty,
-which the parent applies. The SRAM macros have a typical view only, so
-the models' figures are estimates. The constraints source the sign-off
+which the parent applies. The mode constraints source the sign-off
 command's `sdc.tcl` and expect `::clock_tree_built` set to 1 with
-propagated clocks.
+propagated clocks. The stand-alone constraints need neither: each budget
+is resolved against the clock port with the reference register's
+latency at its corner, and each exception keeps its reason. Read back on
+the netlist and SPEF, they give the worst setup and hold of S-C6 in
+every mode at SS and FF.
 
 ## Layout of the repository
 
