@@ -226,3 +226,63 @@ and end caps.
      - 0 (judged rules)
      - 12,352
      - ``r15_eco_on_c3.rst``
+   * - G-C4
+     - global route of C4 repeated with a database after each repair step, and the last two steps with buffer removal off (rtl check on each)
+     - 92,620
+     - +6.2 (global route)
+     - 0
+     - +20.0 (FF)
+     - 0
+     - n/a
+     - n/a
+     - ``r17_rtl_by_stage.rst``
+   * - C5
+     - make signoff from a fresh clone of b75317b, ECO stage with nothing to repair (extracted timing, flow constraints)
+     - 92,620
+     - +19.2
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 (router)
+     - 12,528
+     - ``r19_c5_release.rst``
+   * - S-C5
+     - full sign-off on C5: SIGNOFF PASS, 28 groups
+     - 92,620
+     - +19.2 (sign-off, SS)
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (judged rules)
+     - 12,370
+     - ``r19_c5_release.rst``
+   * - R-C5
+     - signoff run --release on C5 (release 1.0)
+     - 92,620
+     - RELEASE_WNS
+     - 0
+     - RELEASE_HOLD
+     - 0
+     - 0 (judged rules)
+     - 12,370
+     - ``r19_c5_release.rst``
+   * - C6
+     - make signoff from a fresh clone of c55fffb, detailed route killed for memory
+     - 92,620
+     - +5.5 (global route)
+     - 0
+     - +20.0 (FF)
+     - 0
+     - n/a
+     - 12,528
+     - ``r19_c5_release.rst``
+   * - V-C4
+     - make views with stand-alone constraints and read-back on C4
+     - 92,618
+     - +15.5 (read back, SS)
+     - 0
+     - +6.3 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``r18_views_readback.rst``

@@ -3,16 +3,16 @@ tenaya_dls,bench_bist_cycles,2567
 tenaya_dls,bench_front_latency,6
 tenaya_dls,bench_front_row_cycles,3843
 tenaya_dls,bench_row_cycles,482
-tenaya_dls,cell_area_um2,12369.1
+tenaya_dls,cell_area_um2,12369.7
 tenaya_dls,core_area_um2,62915.7
 tenaya_dls,die_area_um2,63202
 tenaya_dls,excepted_endpoints,1100
 tenaya_dls,exceptions,34
-tenaya_dls,hold_slack_ns,0.006273
+tenaya_dls,hold_slack_ns,0.007024
 tenaya_dls,max_delays_ns,30.909
 tenaya_dls,period_ns,0.909
-tenaya_dls,power_mw,97.1132
-tenaya_dls,setup_slack_ns,0.015529
+tenaya_dls,power_mw,97.111
+tenaya_dls,setup_slack_ns,0.019213
 tenaya_dls,synth_cells,79831
 tenaya_dls,timed_endpoints,95696
-tenaya_dls,wire_length_um,549833
+tenaya_dls,wire_length_um,549761

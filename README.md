@@ -8,55 +8,56 @@ that the colour front panel and the monochrome rear panel together show the
 frame. It is one flat block, `tenaya_dls`, in ASAP7 at 1.1 GHz, with ten
 SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP.
 
-![Floorplan of run C6: the ten SRAM macros (u_ls line stores, u_ds delay stores, u_bs blur rows, u_ss statistics row), standard cells coloured by unit, and the notch](runs/layout.png)
+![Floorplan of run C5: the ten SRAM macros (u_ls line stores, u_ds delay stores, u_bs blur rows, u_ss statistics row), standard cells coloured by unit, and the notch](runs/layout.png)
 
 ## Release 1.0
 
-Release 1.0 is commit c55fffb. Run C6 built it with one `make signoff`
+Release 1.0 is commit b75317b. Run C5 built it with one `make signoff`
 from a fresh clone into an empty build folder, and the sign-off run at
-its end, S-C6, gives **SIGNOFF PASS** with all 28 applicable groups
+its end, S-C5, gives **SIGNOFF PASS** with all 28 applicable groups
 passing in every mode at SS, TT and FF, with nothing pending. The
 project's own checks in the same make passed as well: four-state reset,
-floorplan and SLVT checks, scan shift and BIST simulations on the final
-netlist, and the read-back of the stand-alone constraints and views. On
-the same build, `signoff run signoff/tenaya_dls.toml --release` (run
-R-C6) passes. Run C5, an earlier clean `make signoff` of commit
-b75317b with the same flow, gave SIGNOFF PASS first (S-C5). Both runs
-are recorded in `runs/r19_c5_c6_release.rst`. The block is signed off
-against the limits of the specification. The points below that no check
-covers are listed under "Not checked".
+floorplan and SLVT checks, and the scan shift and BIST simulations on
+the final netlist. On the same build, `signoff run
+signoff/tenaya_dls.toml --release` (run R-C5) passes. The stand-alone
+constraints, the clock reports and the read-back of the views were added
+to `make views` after that commit, and were written from C5's final
+database by `make views` of a later commit (run V-C5). The runs are
+recorded in `runs/r19_c5_release.rst`. The block is signed off against
+the limits of the specification. The points that no check covers are
+listed under "Not checked".
 
 ## Targets and results
 
 The table below gives each target of the specification against the
-figure of the release run and the run that produced it. S-C6 figures
+figure of the release run and the run that produced it. S-C5 figures
 are in `runs/signoff.csv`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup at SS, every mode | met | WNS +19.2 ps (func, bist), +632 ps (shift, capture) | S-C6 |
-| Hold at SS, TT and FF, every mode | met | WNS +7.0 ps (FF), +15.6 ps (TT), +28.0 ps (SS) | S-C6 |
-| Clock-pin slew at TT | at most 60 ps | 43.6 ps | S-C6 |
-| Port registers from the mean clock arrival | 45.5 ps | 44.4 ps | S-C6 |
-| Slew at SS (Liberty limit) | at most 320 ps | 0 pins over, worst 291 ps | S-C6 |
-| Port nets over 100 um | none (specification 7) | 0 of 1,064 | C6, finish |
-| Static IR drop at the workload | 2.4% per rail | 1.64% (11.4 mV, VSS), 1.47% (VDD) | S-C6 |
-| Power at the workload | none | 97.1 mW, of it 73.9 mW in the macros (estimate) | S-C6 |
-| DRC, LVS, router | clean | clean (LVS traces metal only, the kit has no deck) | S-C6 |
-| Equivalence, final netlist to synthesis | proved | 11,227 of 11,227 registers and 257 of 257 outputs | S-C6 |
-| Equivalence, final netlist to RTL | proved | 257 of 257 outputs, 11,374 of 11,548 registers proved, the rest by 20,000 random cycles (see below) | S-C6 |
+| Setup at SS, every mode | met | WNS +19.2 ps (func, bist), +632 ps (shift, capture) | S-C5 |
+| Hold at SS, TT and FF, every mode | met | WNS +7.0 ps (FF), +15.6 ps (TT), +28.0 ps (SS) | S-C5 |
+| Clock-pin slew at TT | at most 60 ps | 43.6 ps | S-C5 |
+| Port registers from the mean clock arrival | 45.5 ps | 44.4 ps | S-C5 |
+| Slew at SS (Liberty limit) | at most 320 ps | 0 pins over, worst 291 ps | S-C5 |
+| Port nets over 100 um | none (specification 7) | 0 of 1,064 | C5, finish |
+| Static IR drop at the workload | 2.4% per rail | 1.64% (11.4 mV, VSS), 1.47% (VDD) | S-C5 |
+| Power at the workload | none | 97.1 mW, of it 73.9 mW in the macros (estimate) | S-C5 |
+| DRC, LVS, router | clean | clean (LVS traces metal only, the kit has no deck) | S-C5 |
+| Equivalence, final netlist to synthesis | proved | 11,227 of 11,227 registers and 257 of 257 outputs | S-C5 |
+| Equivalence, final netlist to RTL | proved | 257 of 257 outputs, 11,374 of 11,548 registers proved, the rest by 20,000 random cycles (see below) | S-C5 |
 | Rear row at W = 960 (`row_cycles`) | at most 485 cycles | 482 | bench `+test=workload` |
 | Front row at 3840 (`front_row_cycles`) | at most 3,878 cycles | 3,843 | bench `+test=workload` |
 | Front latency (`front_latency`) | at most 13 cycles | 6 | bench `+test=workload` |
 | BIST run (`bist_cycles`) | at most 2,999 cycles | 2,567 | bench `+test=bist` |
-| BIST on the final netlist, each macro corrupted | reported at the right address | 82 of 82 runs pass | C6, `make bist-sim` |
-| Scan shift on the final netlist | every chain flushes | 16 of 16 chains | C6, `make scan-sim` |
-| Utilization of the L | 52% | 52.40% (251.4 x 251.4 um, die area 63,202 um2 by its bounding box) | C6, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% | 0.34% | C6, `scripts/check_vt.tcl` |
-| Scan chains | 16, lengths within one flop | 16 chains of 701 to 702 | C6 |
-| Coverage of lines and branches | 90% | 99.8% and 97.8% | S-C6 |
-| Mutants caught | locked bars | 93.3% of all, 95.0% in control logic | S-C6 (`runs/r07_mutants.rst`) |
-| Instances | about 48,000 (estimate) | 92,620 cells and 5,436 taps routed | C6, `runs/r01_first_synthesis.rst` |
+| BIST on the final netlist, each macro corrupted | reported at the right address | 82 of 82 runs pass | C5, `make bist-sim` |
+| Scan shift on the final netlist | every chain flushes | 16 of 16 chains | C5, `make scan-sim` |
+| Utilization of the L | 52% | 52.40% (251.4 x 251.4 um, die area 63,202 um2 by its bounding box) | C5, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 32% | 0.34% | C5, `scripts/check_vt.tcl` |
+| Scan chains | 16, lengths within one flop | 16 chains of 701 to 702 | C5 |
+| Coverage of lines and branches | 90% | 99.8% and 97.8% | S-C5 |
+| Mutants caught | locked bars | 93.3% of all, 95.0% in control logic | S-C5 (`runs/r07_mutants.rst`) |
+| Instances | about 48,000 (estimate) | 92,620 cells and 5,436 taps routed | C5, `runs/r01_first_synthesis.rst` |
 
 The instance count is far over the estimate. The rear-row goal needs
 LANES = 2, the products of the filters and the front solver cost more
@@ -89,13 +90,13 @@ stage by stage, it turned on the last setup repair at global route,
 whose changes keep the function (pin swaps on symmetric gates and
 buffers) but which also removed the wire-length repeaters that
 repair_design had just placed. That repair now keeps every buffer, and
-C5 and C6 have no port net over 100 um. The check's own fault on C4's
+C5 has no port net over 100 um. The check's own fault on C4's
 netlist was not found.
 
 Open: the ECO stage's first choice, a route of the touched nets alone,
 grew to 917,916 markers on C3 as it had on C2, so the stage closes only
 by routing every wire again on its guides, which costs a full detailed
-route (`runs/r15_eco_on_c3.rst`). C5 and C6 needed no repair, so their
+route (`runs/r15_eco_on_c3.rst`). C5 needed no repair, so its
 ECO stage passed the routed database on unchanged. The port-register
 skew keeps 1.1 ps of its 45.5 ps limit. Mutants 29, 30 and 109 survive
 the draw, and `runs/r07_mutants.rst` argues that each changes no output.
@@ -109,7 +110,7 @@ the draw, and `runs/r07_mutants.rst` argues that each changes no output.
 - SRAM timing and power: the fakeram macros have one typical view, used
   at every corner with a 10% derate, so every path through a macro, the
   macros' power and the IR drop are estimates.
-- RTL equivalence: 174 of 35,941 compare points of S-C6 rest on 20,000
+- RTL equivalence: 174 of 35,941 compare points of S-C5 rest on 20,000
   random cycles, not on a proof.
 - DRC: the deck ran on 136 of the die's 676 windows, and markers of
   the 17 rules that stock blocks also break are not judged.
@@ -151,7 +152,7 @@ command's `sdc.tcl` and expect `::clock_tree_built` set to 1 with
 propagated clocks. The stand-alone constraints need neither: each budget
 is resolved against the clock port with the reference register's
 latency at its corner, and each exception keeps its reason. Read back on
-the netlist and SPEF, they give the worst setup and hold of S-C6 in
+the netlist and SPEF, they give the worst setup and hold of S-C5 in
 every mode at SS and FF.
 
 ## Layout of the repository
@@ -195,12 +196,15 @@ takes about 17 minutes on 8 cores.
 `make signoff` rebuilds every result from the committed files: synthesis,
 floorplan, power grid, placement, clock tree, global and detailed route,
 the ECO stage on the routed database, finish (final database, netlist,
-SPEF, GDS), the hand-off views, the project's own checks (four-state
-reset run, floorplan and SLVT checks, scan shift and BIST simulations on
-the final netlist), and the full sign-off run, whose figures go to
-`runs/signoff.csv`. Run C4 took 2 hours 3 minutes on 8 cores, with
-nothing for the ECO stage to repair, and detailed routing needs about
-35 GB of memory.
+SPEF, GDS), the hand-off views with their read-back, the floorplan
+picture, the project's own checks (four-state reset run, floorplan and
+SLVT checks, scan shift and BIST simulations on the final netlist), and
+the full sign-off run, whose figures go to `runs/signoff.csv`. Run C5
+took 2 hours 4 minutes on 8 cores, with nothing for the ECO stage to
+repair, and the views' read-back added since takes about 10 minutes
+more (run V-C5). Detailed routing needs about 35 GB of memory, so it
+must not share the machine with a sign-off run (run C6 was stopped by
+the out-of-memory handler).
 
 The ECO stage (`make eco`) extracts the routed database and repairs slew,
 capacitance, setup and hold only where one is missed. With nothing to
@@ -212,6 +216,7 @@ grows past 50,000 markers, which adds about 50 minutes
 Other targets: `make sim` (every bench run), `make cases` (regenerate the
 vectors), `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make views`,
+`make views-readback` (the read-back alone),
 `make scan-sim`, `make bist-sim`, `make layout-image` (the picture above,
 copied to `runs/layout.png`), `make check_floorplan`, `make check-vt`,
 `make four-state`.
