@@ -77,7 +77,19 @@ follow.
 
 .. code-block:: text
 
-    RELEASE_LINES
+    PASS  slack        90 of 90 items passed, 630 s
+    PASS  drc          3 of 3 items passed, 1698 s
+    PASS  rtl          7 of 7 items passed, 1923 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS tenaya_dls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    real    32m18.804s
+
+It gives the verdict of S-C5 and, in addition, passes ``record``: the
+19 figures of C5 against ``runs/signoff.csv`` as C5's own run wrote it
+with ``--record``, the file that is committed since. The pending list is empty, and the
+release bars, which leave out no bench run since the project has no
+extra bench, were met. Release 1.0 is therefore commit b75317b with the
+routed database of run C5.
 
 3 Views of the release
 ======================

@@ -257,11 +257,11 @@ and end caps.
      - 12,370
      - ``r19_c5_release.rst``
    * - R-C5
-     - signoff run --release on C5 (release 1.0)
+     - signoff run --release on C5: SIGNOFF PASS, 29 groups (release 1.0)
      - 92,620
-     - RELEASE_WNS
+     - +19.2 (sign-off, SS)
      - 0
-     - RELEASE_HOLD
+     - +7.0 (FF)
      - 0
      - 0 (judged rules)
      - 12,370
