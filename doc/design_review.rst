@@ -219,8 +219,8 @@ test or run that covers it. Bench runs are named by their plusargs
      - Placement and global-route repair buffer every wire longer than
        100 um (specification 7), and the ECO stage repairs slew on the
        extracted wires of the routed database.
-     - ``signoff`` electrical on run S-C4, with the nets near the limit
-       and the port nets over 100 um listed by finish
+     - ``signoff`` electrical on runs S-C4 and S-C5, with the nets near
+       the limit and the port nets over 100 um listed by finish
    * - R3-7
      - The flow had no working repair after detailed routing: two ECO
        routes of the touched nets failed on run C2.
@@ -230,6 +230,16 @@ test or run that covers it. Bench runs are named by their plusargs
        touched-net route grows.
      - run E-C3 on the routed C3: eight slew misses to none, setup
        +10.9 to +17.0 ps, router clean
+   * - R3-8
+     - Setup repair at global route removed the wire-length repeaters
+       that repair_design had just placed, which left a 135.5 um port net
+       in run C4, and the comparison of C4's final netlist with the RTL
+       failed after that repair step.
+     - medium
+     - The last setup repair at global route keeps every buffer
+       (specification 7).
+     - run C5: no port net over 100 um, and ``signoff`` rtl 7 of 7 on
+       S-C5 (``runs/r17_rtl_by_stage.rst``)
 
 2 Review of the architecture changes
 ====================================
