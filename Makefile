@@ -28,6 +28,7 @@ all: place
 -include flow/pnr.mk
 -include flow/route.mk
 -include flow/views.mk
+-include flow/eco.mk
 
 # ==================================================================
 # Checks

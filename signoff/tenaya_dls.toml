@@ -3,7 +3,7 @@
 # Sign-off configuration of the tenaya_dls block
 # ------------------------------------------------------------------
 
-include = ["signoff/tenaya_dls.limits.toml", "signoff/tenaya_dls.power.toml"]
+include = ["signoff/tenaya_dls.limits.toml", "signoff/tenaya_dls.power.toml", "signoff/tenaya_dls.common.toml"]
 design  = "design.json"
 patience = 4
 
@@ -19,131 +19,8 @@ odb   = "$build/route/final.odb"
 gds   = "$build/route/final.gds"
 
 # ==================================================================
-# Modes
+# Constant outputs
 # ==================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/tenaya_dls_func.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/tenaya_dls_bist.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/tenaya_dls_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/tenaya_dls_capture.sdc"]
-
-# ==================================================================
-# Macros
-# ==================================================================
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["tb/fakeram_stuck.sv"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["tb/fakeram_stuck.sv"]
-
-# ==================================================================
-# Scan
-# ==================================================================
-
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops, chains and lockup latches are inserted after synthesis"
-
-# ==================================================================
-# Ports beyond the locked budgets
-# ==================================================================
-
-# The tester drives and samples every non-clock port with the scan budget
-# in the scan modes, since tck is then in phase with clk.
-[[timing.port]]
-name      = "*"
-modes     = ["shift", "capture"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5
-
-# clocks and resets
-[[timing.port]]
-name   = "*"
-driver = "BUFx4_ASAP7_75t_R"
-
-# The chains carry no data in func and bist; their ports get the DMA budget
-[[timing.port]]
-name      = "scan_*"
-modes     = ["func", "bist"]
-input_ns  = [0.0, 0.36]
-output_ns = [0.0, 0.36]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5
-
-# ==================================================================
-# Crossings
-# ==================================================================
-
-# In the scan modes scan_mode bypasses the reset synchronizers, and the
-# constraints time both resets as data with the scan budget against clk.
-# The tester runs tck in phase with clk there, so rst_n reaches the tck
-# side on the same edges.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift", "capture"]
-reason = "in the scan modes clk and tck run in phase from the tester, and rst_n, timed with the scan budget, reaches the tck side through its reset bypass on the same edges"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func", "bist"]
-reason = "rst_n enters clk through the two-flop reset synchronizer and tck through the TAP side's synchronizer, which it clears asynchronously"
-
-[[crossing]]
-scheme = "other"
-from   = ["trst_n"]
-modes  = ["func", "bist"]
-reason = "trst_n clears the TAP flops asynchronously as IEEE 1149.1 allows; a release that races a tck edge is made safe by TMS high (interface specification, section 5.2)"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_tap.u_command_tck.request_q_reg", "u_tap.u_command_clk.acknowledge_q_reg"]
-reason = "four-phase request and acknowledge of a TAP BIST command, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_tap.u_command_tck.start_q_reg"]
-reason = "the start bit is loaded with the request and held while it is high; the clk side takes it only on its synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_tap.u_command_clk.snapshot_q[*]_reg"]
-reason = "the snapshot is loaded a cycle before the acknowledge rises and held until it falls; the tck side loads its result only on its synchronized acknowledge"
-
-# ==================================================================
-# Netlist structure
-# ==================================================================
-
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches that scan insertion puts where a chain changes clock branch or domain"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
-          "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
-          "dma_blur_data[28]", "dma_blur_data[29]", "dma_blur_data[30]", "dma_blur_data[31]"]
-reason = "SEQ and NONSEQ are served alike; no register field uses these write-data bits, and a blur beat's bits 31 to 28 are zero (interface specification, sections 2.3 and 3)"
 
 [[allow]]
 what   = "constant_output"
@@ -160,10 +37,3 @@ names  = ["ahb_hrdata[14]", "ahb_hrdata[15]", "ahb_hrdata[31]",
           "dma_tgt_data[75]", "dma_tgt_data[76]", "dma_tgt_data[77]",
           "dma_tgt_data[78]", "dma_tgt_data[79]"]
 reason = "no register field uses these read-data bits, and a target record carries a zero error field and an estimate whose low four bits are zero (interface specification, sections 2.2 and 3.2)"
-
-# The low bits of the size copies only ever load a constant, and some
-# copies of the beat index equal other bits, so synthesis keeps none of
-# them. What they feed rests on the random runs.
-[[retimed]]
-registers = ["u_fs.last_column", "u_fs.last_x", "u_fs.last_y", "u_stat.last_x", "u_stat.last_y", "u_eng.beat_index_copy"]
-reason    = "synthesis replaces registers that load only a constant by that constant and merges registers that equal others"

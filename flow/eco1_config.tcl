@@ -1,0 +1,25 @@
+# ------------------------------------------------------------------
+# eco1_config.tcl
+# Settings of the clipped-count ECO
+# ------------------------------------------------------------------
+
+# ==================================================================
+# Folders
+# ==================================================================
+
+# The frozen build's final database is the start, and every file of
+# the ECO goes under its own folder
+set eco_dir        [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/eco1"}]
+set eco_route_dir  $eco_dir/route
+set eco_start_odb  $route_dir/final.odb
+set eco_chains_in  $build_dir/scan_chains.txt
+set eco_patch_file $eco_dir/patch.tcl
+
+# ==================================================================
+# Names
+# ==================================================================
+
+# New cells and nets carry the ECO's prefix; new flops keep their RTL
+# names, which the equivalence check matches
+set eco_prefix      eco1_
+set eco_fill_prefix ECO1_FILL_
