@@ -218,3 +218,211 @@ index 690a11a..b23472a 100644
      .dma_rin_valid    (dma_rin_valid),
      .dma_rin_ready    (dma_rin_ready),
      .dma_rin_sof      (dma_rin_sof),
+diff --git a/tb/unit/eng_tb.sv b/tb/unit/eng_tb.sv
+index 794acfc..0f98b88 100644
+--- a/tb/unit/eng_tb.sv
++++ b/tb/unit/eng_tb.sv
+@@ -48,6 +48,7 @@ module eng_tb #(
+   logic              err_sof;
+   logic              err_refused;
+   logic              err_size;
++  logic [19:0]       clip_count;
+   logic              rin_valid = 1'b0;
+   logic              rin_ready;
+   logic              rin_sof   = 1'b0;
+@@ -90,6 +91,7 @@ module eng_tb #(
+     .err_sof        (err_sof),
+     .err_refused    (err_refused),
+     .err_size       (err_size),
++    .clip_count     (clip_count),
+     .dma_rin_valid  (rin_valid),
+     .dma_rin_ready  (rin_ready),
+     .dma_rin_sof    (rin_sof),
+@@ -137,7 +139,7 @@ module eng_tb #(
+   // Vectors
+   // ================================================================
+ 
+-  logic [63:0] cfg [12];
++  logic [63:0] cfg [13];
+   logic [79:0] rin_vectors  [MAX_RECORDS];
+   logic [81:0] rout_vectors [MAX_RECORDS];
+   string       directory;
+@@ -150,6 +152,7 @@ module eng_tb #(
+   int          rout_total;
+   int          sof_fault;
+   int          row_records;
++  int          clip_total;
+ 
+   // ================================================================
+   // Counters and checks
+@@ -164,6 +167,7 @@ module eng_tb #(
+   int     sof_errors = 0;
+   int     refused_pulses = 0;
+   int     size_pulses = 0;
++  int     clip_at_done = -1;
+   bit     running = 1'b0;
+   longint row_start [MAX_RECORDS];
+   longint run_start;
+@@ -180,6 +184,7 @@ module eng_tb #(
+     if (done) begin
+       done_pulses++;
+       run_end = cycle;
++      clip_at_done = int'(clip_count);
+     end
+   end
+ 
+@@ -284,6 +289,7 @@ module eng_tb #(
+     rout_total  = int'(cfg[10]);
+     sof_fault   = (cfg[11] == 64'hFFFFFFFF) ? -1 : int'(cfg[11]);
+     row_records = width / 2;
++    clip_total  = int'(cfg[12]);
+ 
+     // reset
+     repeat (5) @(posedge clk);
+@@ -399,6 +405,7 @@ module eng_tb #(
+     expect_count("output record", rout_index, rout_total);
+     expect_count("err_sof", sof_errors, (sof_fault >= 0) ? 1 : 0);
+     expect_count("mismatched record", mismatches, 0);
++    expect_count("clipped point", clip_at_done, clip_total);
+ 
+     // first record handshakes of consecutive rows within each pass
+     worst = 0;
+@@ -417,8 +424,8 @@ module eng_tb #(
+       end
+     end
+ 
+-    $display("RESULT %s LANES=%0d W=%0d H=%0d passes=%0d records_in=%0d records_out=%0d cycles=%0d row_cycles_max=%0d mid_pass_max=%0d over %0d rows",
+-             directory, LANES, width, height, passes, rin_index, rout_index, run_end - run_start,
++    $display("RESULT %s LANES=%0d W=%0d H=%0d passes=%0d records_in=%0d records_out=%0d clipped=%0d cycles=%0d row_cycles_max=%0d mid_pass_max=%0d over %0d rows",
++             directory, LANES, width, height, passes, rin_index, rout_index, clip_at_done, run_end - run_start,
+              worst, steady, rows_checked);
+     if (errors == 0 && mismatches == 0) begin
+       $display("PASS %s", directory);
+diff --git a/tb/unit/eng_vectors.py b/tb/unit/eng_vectors.py
+index 97693dd..dbc8706 100644
+--- a/tb/unit/eng_vectors.py
++++ b/tb/unit/eng_vectors.py
+@@ -90,6 +90,17 @@ def write_case(directory, case, rng, corrupt):
+     for index, record in enumerate(model.blur_records(beats)):
+         expected.append((1, index == 0, record))
+ 
++    # points whose residual is non-zero in the last correcting pass
++    clipped = 0
++    if passes > 0:
++        last = inputs[passes - 1]
++        estimates = [[point[2] for point in line] for line in last]
++        blurred = model.blur_image(estimates, width, height, kh, kv, height)
++        for r in range(height):
++            for c in range(width):
++                if model.residual(last[r][c][1], blurred[r][c], floor) != 0:
++                    clipped += 1
++
+     if corrupt:
+         kind_bit, sof, record = expected[len(expected) // 2]
+         expected[len(expected) // 2] = (kind_bit, sof, record ^ (1 << 5))
+@@ -99,7 +110,7 @@ def write_case(directory, case, rng, corrupt):
+     with open(os.path.join(path, "cfg.hex"), "w") as handle:
+         for value in (width, height, passes, gain, floor, pack_kernel(kh), pack_kernel(kv),
+                       gap, stall, len(records_in), len(expected),
+-                      0xFFFFFFFF if sof_fault is None else sof_fault):
++                      0xFFFFFFFF if sof_fault is None else sof_fault, clipped):
+             handle.write(f"{value:x}\n")
+     with open(os.path.join(path, "rin.hex"), "w") as handle:
+         for record in records_in:
+diff --git a/tb/unit/regs_tb.sv b/tb/unit/regs_tb.sv
+index ffcb72c..50d0354 100644
+--- a/tb/unit/regs_tb.sv
++++ b/tb/unit/regs_tb.sv
+@@ -51,6 +51,7 @@ module regs_tb;
+ 
+   logic        eng_busy;
+   logic        eng_done;
++  logic [19:0] eng_clip_count;
+   logic [4:0]  eng_pass;
+   logic [9:0]  eng_row;
+   logic        stat_active;
+@@ -94,6 +95,7 @@ module regs_tb;
+     .bist_start     (bist_start),
+     .eng_busy       (eng_busy),
+     .eng_done       (eng_done),
++    .eng_clip_count (eng_clip_count),
+     .eng_pass       (eng_pass),
+     .eng_row        (eng_row),
+     .stat_active    (stat_active),
+@@ -170,12 +172,24 @@ module regs_tb;
+     end
+   endtask
+ 
++  // CLIPPED takes the count on the edge that samples eng_done
++  logic [19:0] clipped_expected;
++
++  always @(posedge clk) begin
++    if (rst_sync_n !== 1'b1) begin
++      clipped_expected = '0;
++    end else if (eng_done) begin
++      clipped_expected = eng_clip_count;
++    end
++  end
++
+   // plain registers only; status, ERR and IRQ_STATUS are computed
+   function automatic logic [31:0] expected(input int word);
+     logic [31:0] value;
+     value = model[word];
+     case (word)
+       'h008 >> 2: value = {6'd0, eng_row, 7'd0, eng_pass, bist_busy, fs_active, stat_active, eng_busy};
++      'h040 >> 2: value = {12'd0, clipped_expected};
+       'h080 >> 2: value = {18'd0, bist_fail_map, 1'b0, bist_pass, bist_done, bist_busy};
+       default: begin
+         if (word >= ('h084 >> 2) && word <= ('h0A8 >> 2)) begin
+@@ -369,6 +383,7 @@ module regs_tb;
+     eng_busy       = 1'($urandom);
+     eng_pass       = 5'($urandom);
+     eng_row        = 10'($urandom);
++    eng_clip_count = 20'($urandom);
+     stat_active    = 1'($urandom);
+     fs_active      = 1'($urandom);
+     bist_busy      = 1'($urandom);
+@@ -408,6 +423,8 @@ module regs_tb;
+     logic [31:0] data;
+     logic [31:0] value;
+     int          starts;
++    logic [19:0] clip_old;
++    logic [19:0] clip_new;
+     if ($test$plusargs("bad_expectation")) begin
+       bad_expectation = 1;
+     end
+@@ -616,6 +633,34 @@ module regs_tb;
+       check(!irq, "irq not cleared");
+     end
+ 
++    // CLIPPED against a done pulse in each cycle around a read of it
++    for (int offset = 0; offset < 4; offset++) begin
++      clip_old = 20'(offset + 1) * 20'h1_1111;
++      clip_new = clip_old ^ 20'hF_0F0F;
++      @(negedge clk);
++      eng_clip_count = clip_old;
++      pulse(0, 8'h00);
++      eng_clip_count = clip_new;
++      fork
++        read(12'h040, data);
++        begin
++          // offset 1 puts the pulse in the read's wait state
++          @(negedge clk);
++          repeat (offset) @(negedge clk);
++          eng_done = 1'b1;
++          @(negedge clk);
++          eng_done = 1'b0;
++        end
++      join
++      value = {12'd0, (offset == 0) ? clip_new : clip_old};
++      check(data === value, $sformatf("CLIPPED with done %0d cycles after the address phase: %h, expected %h",
++                                      offset, data, value));
++      read_check(12'h040, {12'd0, clip_new}, "CLIPPED after done");
++    end
++    write(12'h040, 32'hFFFF_FFFF);
++    read_check(12'h040, {12'd0, clipped_expected}, "CLIPPED after a write");
++    write(12'h00C, 32'h0000_0007);
++
+     // transfers during reset get ERROR and have no effect
+     @(negedge clk);
+     rst_n = 1'b0;
