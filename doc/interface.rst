@@ -178,6 +178,8 @@ reset (section 5.1) is served normally.
 ----------------
 
 The registers are listed below. Reset values apply after ``rst_n``.
+``CLIPPED`` was added in release 1.1, and release 1.0 reads 0 at its
+offset.
 
 =======  ===============  ====  ===========  ==========================================
 Offset   Name             Acc   Reset        Contents
@@ -208,6 +210,8 @@ Offset   Name             Acc   Reset        Contents
 0x034    ``KV01``         RW    0x03800460   [11:0] kv0, [27:16] kv1
 0x038    ``KV23``         RW    0x008001C0   [11:0] kv2, [27:16] kv3
 0x03C    ``KV4``          RW    0x00000010   [11:0] kv4
+0x040    ``CLIPPED``      RO    0x00000000   [19:0] rear points clipped in the last
+                                             correcting pass (section 3.5)
 0x080    ``BIST_STATUS``  RO    0x00000000   [0] busy, [1] done, [2] pass,
                                              [13:4] fail map, bit 4 + i for macro i
 0x084    ``BIST_ADDR0``   RO    0x00000000   [7:0] first failing address of macro 0,
@@ -242,6 +246,30 @@ A start with W outside 4 to 960 or H outside 1 to 540 is refused, sets
 ``ERR`` [7] and leaves the unit idle. The statistics unit and the front
 solver check the size when they begin to wait for a frame, so ``ERR`` [7]
 can be set before any beat arrives.
+
+3.5 Clipped points
+------------------
+
+``CLIPPED`` holds the number of rear points whose residual ``res`` was
+non-zero in the last correcting pass of the last engine run, that is, the
+points with ``T16 > B`` or ``T16 < F`` (specification, section 2.3). Only
+pass ``PASSES`` - 1 counts, and the blur pass never does. The register is
+written once in each run, at the rising edge that sets ``IRQ_STATUS`` [0]
+and clears ``STATUS`` [0], and holds its value until the next run ends.
+A run with ``PASSES`` = 0 writes 0, and a refused start changes nothing.
+The count can't saturate, because a pass has at most 960 x 540 = 518,400
+points.
+
+A read returns the value that ``CLIPPED`` holds in its wait state, the
+first cycle of its data phase. When a run ends at the rising edge E, a
+read whose address phase is taken at the edge before E returns the old
+value, and a read whose address phase is taken at E or later returns the
+new one. The same holds for ``STATUS`` [0] and ``IRQ_STATUS`` [0], which
+change at E.
+
+``rst_n`` clears ``CLIPPED`` to 0 together with any count in progress. A
+run cut short by a reset never writes it, so it reads 0 until a later run
+ends.
 
 4 Operation
 ===========
