@@ -17,6 +17,10 @@ is one flat ASAP7 block, ``tenaya_dls``, on the 1.1 GHz fabric clock
 Ports, registers and the TAP are specified in the interface document; this
 document gives the function, the structure and the physical plan.
 
+This document describes releases 1.0 and 1.1. Release 1.1 adds only the
+``CLIPPED`` register (section 3.6), made as an ECO on the routed database
+of release 1.0.
+
 1.1 Frame schedule
 ------------------
 
@@ -321,6 +325,70 @@ clock gate with its test enable on ``scan_en``. A gate is open while its
 unit is busy or enabled, in the cycle of a start, and while the block is
 in reset, because the control registers reset synchronously. The register
 block, the SRAM wrappers and the synchronizers run on ``clk`` itself.
+
+3.6 Clipped-point count
+-----------------------
+
+Release 1.1 adds the ``CLIPPED`` register, the number of points whose
+residual was not zero in the last correcting pass (section 2.3). Each
+``eng_correct`` lane registers a clip flag, ``clip_2``, in the stage that
+selects the residual and from the same two comparisons: ``T16 > B`` from
+the first stage and the sign of ``T16 - F`` from the floor level. The
+blur pass forces the flag low. Two more registers carry it to the lane's
+output together with the corrected point. The 20-bit counter
+``clip_count`` in ``eng_top`` then adds the flags of all lanes for every
+valid beat of a correcting pass, and ``regs_file`` copies it into
+``clipped_q`` on ``eng_done``, at the edge that sets ``IRQ_STATUS`` [0].
+The stages are listed below, numbered from the filter result as in
+``eng_correct``.
+
+=====  ====================  ==================================================
+Stage  Register              Function
+=====  ====================  ==================================================
+2      ``clip_2``            ``T16 > B`` or ``T16 < F``, low in the blur pass
+3      ``clip_3``            delay
+4      ``clipped``           aligned with the corrected point and its valid
+5      ``clip_count``        adds 0 to LANES a beat of a correcting pass
+done   ``clipped_q``         register read at 0x040
+=====  ====================  ==================================================
+
+The first beat of each correcting pass loads its flags instead of adding
+them, so the count at the end of the run belongs to pass ``PASSES`` - 1,
+and the blur pass leaves it unchanged. The start of a run clears the
+counter, so that a run with ``PASSES`` = 0 loads 0. The beats that reach
+the counter are exactly the output records, whose points are all real
+columns: the first slot of a row sends nothing, and the idle slot at the
+row end sends the last four columns, so no row-end correction is needed.
+
+A pass holds at most W x H = 960 x 540 = 518,400 points, the largest size
+that ``REAR_SIZE`` accepts. That is under 2^19 = 524,288, so the 20-bit
+counter and field never saturate, and bit 19 stays 0.
+
+Every new stage ends in a register. In the synthesis of the patched RTL
+with the frozen script, timed at SS with ideal clocks, the tightest new
+path is the floor-level sign into ``clip_2``, with 348 ps of setup slack,
+and the 20-bit add into ``clip_count`` has 477 ps.
+
+The change adds 48 flops: six flags, the counter, the register, and bits
+14 and 15 of the AHB read data register, which synthesis removed in
+release 1.0 because no register drove them, leaving those ``ahb_hrdata``
+bits tied low. The size below comes from a synthesis of the patched RTL
+with the frozen script, against the synthesis netlist of run C5. The cone
+counts the combinational cells that feed only new or changed registers,
+which the ECO copies.
+
+======================================  ========  ========  ========
+Figure                                  C5        Patched   Added
+======================================  ========  ========  ========
+Flops                                   11,224    11,272    48
+Cells of the whole netlist              79,841    79,988    147
+Cells of the new and changed cones      276       538       262
+======================================  ========  ========  ========
+
+The whole netlist grows by less than the cones because ABC maps the flat
+netlist anew, which moves other logic by a few hundred cells either way.
+The ECO is therefore estimated at about 310 cells, the 262 cone cells and
+the 48 flops.
 
 4 Clocks and resets
 ===================
