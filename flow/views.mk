@@ -5,6 +5,7 @@
 
 ROUTE_DIR     ?= build/route
 VIEWS_DIR     ?= build/views
+SCAN_CHAINS   ?= build/pnr/scan_chains.txt
 VIEWS_JOBS    ?= 2
 VIEWS_THREADS ?= 2
 OPENROAD      ?= openroad
@@ -16,11 +17,11 @@ VIEWS_MODES   := func bist shift capture
 VIEWS_SDC     := $(foreach mode,$(VIEWS_MODES),constraints/tenaya_dls_$(mode).sdc) \
                  constraints/tenaya_dls_common.tcl
 
-# Stand-alone constraints by mode and corner, and the corners read back
-STANDALONE_SDC   := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
-                      $(VIEWS_DIR)/tenaya_dls_$(mode)_$(corner).sdc))
-READBACK_CORNERS := SS FF
-STA              ?= sta
+# Stand-alone constraints by mode and corner
+STANDALONE_SDC := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+                    $(VIEWS_DIR)/tenaya_dls_$(mode)_$(corner).sdc))
+STA            ?= sta
+STA_RUN         = $(STA) -threads $(VIEWS_THREADS) -no_init -no_splash -exit
 
 .PHONY: views views-files views-readback
 
@@ -35,6 +36,7 @@ views: $(ROUTE_DIR)/final.odb
 
 views-files: $(VIEWS_DIR)/tenaya_dls.lef \
              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tenaya_dls_$(corner).lib) \
+             $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tenaya_dls_$(corner)_early.lib) \
              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tenaya_dls_clocks_$(corner).txt) \
              $(STANDALONE_SDC) \
              $(VIEWS_DIR)/readback.txt
@@ -70,18 +72,14 @@ define views_session
 	$(1) $(if $(5),ROUTE_DIR=$(ROUTE_DIR) VIEWS_DIR=$(VIEWS_DIR) THREADS=$(VIEWS_THREADS) $(5),$(VIEWS_RUN)) \
 	  $(4) > $(VIEWS_DIR)/logs/$(3).log 2>&1 \
 	  || (rm -f $(2); tail -20 $(VIEWS_DIR)/logs/$(3).log; exit 1)
-	@grep -E "^(views|standalone|readback): " $(VIEWS_DIR)/logs/$(3).log || true
+	@grep -E "^(views|standalone|bound|readback): " $(VIEWS_DIR)/logs/$(3).log || true
 endef
 
-# Abstract, pin order and the copies of netlist, SPEF, GDS and SDC
-$(VIEWS_DIR)/tenaya_dls.lef: $(ROUTE_DIR)/final.odb $(VIEWS_SDC) flow/views.tcl \
+# Abstract, pin order and the copies of netlist, SPEF, GDS, SDC and scan
+# chains
+$(VIEWS_DIR)/tenaya_dls.lef: $(ROUTE_DIR)/final.odb $(SCAN_CHAINS) $(VIEWS_SDC) flow/views.tcl \
                              $(VIEWS_DIR)/settings.tcl
-	$(call views_session,,$@,abstract,flow/views.tcl)
-
-# Timing model of one corner per session
-$(VIEWS_DIR)/tenaya_dls_%.lib: $(ROUTE_DIR)/final.odb $(VIEWS_SDC) flow/views.tcl \
-                               $(VIEWS_DIR)/settings.tcl
-	$(call views_session,VIEW_CORNER=$*,$@,liberty_$*,flow/views.tcl)
+	$(call views_session,VIEW_SCAN_CHAINS=$(SCAN_CHAINS),$@,abstract,flow/views.tcl)
 
 # Clock insertion delay and port-register arrival, one corner per session
 $(VIEWS_DIR)/tenaya_dls_clocks_%.txt: $(ROUTE_DIR)/final.odb $(VIEWS_SDC) flow/clock_report.tcl \
@@ -117,28 +115,61 @@ $(STANDALONE_SDC): $(VIEWS_DIR)/tenaya_dls_%.sdc: $(ROUTE_DIR)/final.odb $(VIEWS
 	$(call views_session,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)),$@,sdc_$*,flow/standalone_sdc.tcl)
 
 # ==================================================================
+# Timing models
+# ==================================================================
+
+# write_timing_model in a session of one corner. Its check arcs miss the
+# block's derates and each output has one arc, from its latest path, so
+# this model is not handed off.
+$(VIEWS_DIR)/models/tenaya_dls_%_unbounded.lib: $(ROUTE_DIR)/final.odb $(VIEWS_SDC) flow/views.tcl \
+                                                $(VIEWS_DIR)/settings.tcl
+	$(call views_session,VIEW_CORNER=$*,$@,liberty_$*,flow/views.tcl)
+
+# That model in a parent gives the arrival of the constraints' drivers
+# at each of its input pins
+$(VIEWS_DIR)/models/drivers_%.txt: $(VIEWS_DIR)/tenaya_dls.lef $(VIEWS_DIR)/models/tenaya_dls_%_unbounded.lib \
+                                   $(VIEWS_DIR)/tenaya_dls_func_%.sdc flow/views_parent.tcl flow/views_ports.tcl
+	$(call views_session,VIEW_CORNER=$* VIEW_MODELS=unbounded,$@,drivers_$*,flow/views_parent.tcl)
+
+# Kept for the record and for a read-back of the unbounded models
+.SECONDARY: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/models/tenaya_dls_$(corner)_unbounded.lib \
+              $(VIEWS_DIR)/models/drivers_$(corner).txt $(VIEWS_DIR)/models/ports_flat_$(corner).txt \
+              $(VIEWS_DIR)/readback/groups_flat_$(corner).txt)
+
+bound_files = $(VIEWS_DIR)/tenaya_dls_$(1).lib $(VIEWS_DIR)/tenaya_dls_$(1)_early.lib \
+              $(VIEWS_DIR)/models/ports_flat_$(1).txt
+
+# Late and early models whose arcs at the clocked ports come from flat
+# timing of the netlist and SPEF, and the flat figures of every port
+$(VIEWS_DIR)/tenaya_dls_%_early.lib $(VIEWS_DIR)/tenaya_dls_%.lib $(VIEWS_DIR)/models/ports_flat_%.txt: \
+  $(VIEWS_DIR)/models/tenaya_dls_%_unbounded.lib $(VIEWS_DIR)/models/drivers_%.txt \
+  $(VIEWS_DIR)/tenaya_dls_func_%.sdc flow/views_bound.tcl flow/views_ports.tcl $(SEQ_LIBS)
+	$(call views_session,VIEW_CORNER=$*,$(call bound_files,$*),bound_$*,flow/views_bound.tcl,$(STA_RUN))
+
+# ==================================================================
 # Read-back
 # ==================================================================
 
+flat_files = $(VIEWS_DIR)/readback/flat_$(1).txt $(VIEWS_DIR)/readback/groups_flat_$(1).txt
+
 # Flat timing of the hand-off netlist and SPEF under the stand-alone
-# constraints, one corner per session
-$(VIEWS_DIR)/readback/flat_%.txt: $(VIEWS_DIR)/tenaya_dls.lef \
-                                  $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/tenaya_dls_$(mode)_%.sdc) \
-                                  flow/views_readback.tcl flow/views_dma.tcl $(SEQ_LIBS)
-	$(call views_session,VIEW_CORNER=$*,$@,readback_$*,flow/views_readback.tcl,$(STA) -threads $(VIEWS_THREADS) -no_init -no_splash -exit)
+# constraints, one corner per session, with the extremes of each port
+# group in the functional mode
+$(VIEWS_DIR)/readback/flat_%.txt $(VIEWS_DIR)/readback/groups_flat_%.txt: \
+  $(VIEWS_DIR)/tenaya_dls.lef $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/tenaya_dls_$(mode)_%.sdc) \
+  flow/views_readback.tcl flow/views_ports.tcl $(SEQ_LIBS)
+	$(call views_session,VIEW_CORNER=$*,$(call flat_files,$*),readback_$*,flow/views_readback.tcl,$(STA_RUN))
 
-# The abstract and the timing model of a corner in a parent, compared
-# with the flat figures where the corner is read back. The unused DMA
-# ports come from the flat netlist at SS.
+# The abstract and the models of a corner in a parent, every figure of
+# every port against flat timing. A figure more than 2 ps in the
+# parent's favour fails.
 $(VIEWS_DIR)/readback/parent_%.txt: $(VIEWS_DIR)/tenaya_dls.lef $(VIEWS_DIR)/tenaya_dls_%.lib \
-                                    $(VIEWS_DIR)/tenaya_dls_func_%.sdc $(VIEWS_DIR)/readback/flat_SS.txt \
-                                    flow/views_parent.tcl flow/views_dma.tcl
-	$(call views_session,VIEW_CORNER=$* VIEW_COMPARE=$(if $(filter $*,$(READBACK_CORNERS)),1,0),$@,parent_$*,flow/views_parent.tcl)
+                                    $(VIEWS_DIR)/tenaya_dls_%_early.lib $(VIEWS_DIR)/models/ports_flat_%.txt \
+                                    $(VIEWS_DIR)/readback/groups_flat_%.txt $(VIEWS_DIR)/tenaya_dls_func_%.sdc \
+                                    flow/views_parent.tcl flow/views_ports.tcl
+	$(call views_session,VIEW_CORNER=$*,$@,parent_$*,flow/views_parent.tcl)
 
-$(foreach corner,$(READBACK_CORNERS),$(VIEWS_DIR)/readback/parent_$(corner).txt): \
-  $(VIEWS_DIR)/readback/parent_%.txt: $(VIEWS_DIR)/readback/flat_%.txt
-
-$(VIEWS_DIR)/readback.txt: $(foreach corner,$(READBACK_CORNERS),$(VIEWS_DIR)/readback/flat_$(corner).txt) \
+$(VIEWS_DIR)/readback.txt: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/readback/flat_$(corner).txt) \
                            $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/readback/parent_$(corner).txt)
 	cat $^ > $@.part
 	@mv $@.part $@

@@ -33,7 +33,7 @@ if {$view_corner eq ""} {
   file copy -force $route_dir/final.v    $views_dir/$design_name.v
   file copy -force $route_dir/final.spef $views_dir/$design_name.spef
   file copy -force $route_dir/final.gds  $views_dir/$design_name.gds
-  file copy -force $build_dir/scan_chains.txt $views_dir/${design_name}_scan_chains.txt
+  file copy -force $::env(VIEW_SCAN_CHAINS) $views_dir/${design_name}_scan_chains.txt
 
   # Mode constraints and the file that they share
   foreach mode {func bist shift capture} {
@@ -221,7 +221,8 @@ if {$view_corner eq ""} {
   # Timing model
   # ================================================================
 
-  set lib_file $views_dir/${design_name}_$view_corner.lib
+  file mkdir $views_dir/models
+  set lib_file $views_dir/models/${design_name}_${view_corner}_unbounded.lib
   write_timing_model -library_name ${design_name}_$view_corner -cell_name $design_name $lib_file
 
   # The model lists the supply ports as signal inputs, which a parent

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # views_parent.tcl
-# Abstract and timing model read back in a parent
+# Abstract and timing models read back in a parent
 # ------------------------------------------------------------------
 
 source flow/config.tcl
@@ -9,11 +9,18 @@ set start_time [clock seconds]
 
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
 set corner    $::env(VIEW_CORNER)
-set compare   [expr {[info exists ::env(VIEW_COMPARE)] && $::env(VIEW_COMPARE)}]
 if {$corner ni {SS TT FF}} {
   error "readback: no corner $corner"
 }
 set readback_dir $views_dir/readback
+
+# The bounded models are judged here against flat timing. Read with
+# VIEW_MODELS=unbounded, the model of write_timing_model gives instead
+# what a parent adds at each input pin of the block (the constraints'
+# driver into the pin's capacitance), from which the bounded arcs count.
+set unbounded [expr {[info exists ::env(VIEW_MODELS)] && $::env(VIEW_MODELS) eq "unbounded"}]
+set model_dir $views_dir/models
+set work_dir [expr {$unbounded ? $model_dir : $readback_dir}]
 
 # ==================================================================
 # Parent netlist
@@ -44,7 +51,7 @@ foreach declaration $declarations {
 }
 lappend text "  $design_name u_block ([join [lmap name $names { string cat .$name ($name) }] {, }]);" "endmodule"
 
-set parent_file $readback_dir/parent_$corner.v
+set parent_file $work_dir/parent_$corner.v
 set stream [open $parent_file w]
 puts $stream [join $text "\n"]
 close $stream
@@ -55,7 +62,16 @@ close $stream
 
 read_lef $tech_lef
 read_lef $views_dir/$design_name.lef
-read_liberty $views_dir/${design_name}_$corner.lib
+
+# The late model serves setup and the early model hold
+if {$unbounded} {
+  read_liberty $model_dir/${design_name}_${corner}_unbounded.lib
+} else {
+  set late_model  ${design_name}_$corner.lib
+  set early_model ${design_name}_${corner}_early.lib
+  read_liberty -max $views_dir/$late_model
+  read_liberty -min $views_dir/$early_model
+}
 
 # Library of the constraints' port driver
 source $platform_dir/liberty_suppressions.tcl
@@ -145,65 +161,167 @@ if {[llength $sdc_warnings]} {
   error "readback: [llength $sdc_warnings] warnings in the parent's constraints, first: [lindex $sdc_warnings 0]"
 }
 
+source flow/views_ports.tcl
+zero_port_budgets
+
 # ==================================================================
-# DMA ports
+# Driver at the model's pins
 # ==================================================================
 
-source flow/views_dma.tcl
-
-# Unused ports, as found on the flat netlist at SS
-set stream [open $readback_dir/dma_flat_SS.txt]
-set unused {}
-foreach line [split [read $stream] "\n"] {
-  if {[lindex [split $line "\t"] 0] eq "unused"} {
-    set unused [lrange [split $line "\t"] 1 end]
+# Arrival (ps) at each input pin of the unbounded model, from the clock
+# edge at a clock pin and from the input delay elsewhere
+if {$unbounded} {
+  sta::worst_slack_cmd max
+  set clock_pins {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_pins u_block/[get_full_name $source] [get_name $clock]
+    }
   }
+  set lines {}
+  foreach pin [get_pins -filter "direction == input" u_block/*] {
+    set name [get_full_name $pin]
+    foreach edge {rise fall} {
+      foreach analysis {max min} {
+        set time [get_property $pin arrival_${analysis}_$edge]
+        if {[dict exists $clock_pins $name]} {
+          set time [expr {$time - [edge_time [dict get $clock_pins $name] $edge]}]
+        }
+        lappend lines [join [list [string range $name 8 end] $edge $analysis [format %.4f $time]] "\t"]
+      }
+    }
+  }
+  set stream [open $model_dir/drivers_$corner.txt w]
+  puts $stream [join $lines "\n"]
+  close $stream
+  puts "readback: $model_dir/drivers_$corner.txt, [llength $lines] arrivals"
+  puts "readback: runtime [expr {[clock seconds] - $start_time}] s"
+  exit
+}
+
+# ==================================================================
+# Models against flat timing
+# ==================================================================
+
+# Figures in the parent's favour by more than this (ps) fail
+set favour_limit 2.0
+
+set model [port_figures]
+
+# Flat figures of every port, from the session that bounded the models,
+# and the extremes of each group from the read-back of the netlist
+set flat [read_figures $model_dir/ports_flat_$corner.txt]
+set stream [open $readback_dir/groups_flat_$corner.txt]
+set readback_extremes {}
+foreach line [split [string trim [read $stream]] "\n"] {
+  lassign [split $line "\t"] group figure value
+  dict set readback_extremes $group $figure $value
 }
 close $stream
 
-set figures [dma_figures $unused]
+# The two flat sessions must agree, since the models were bounded by
+# the first and are judged against both
+set flat_extremes [group_extremes $flat]
+foreach group [lsort -unique [concat [dict keys $flat_extremes] [dict keys $readback_extremes]]] {
+  foreach figure {setup hold clock_to_output_max clock_to_output_min} {
+    set found [list [dict exists $flat_extremes $group $figure] [dict exists $readback_extremes $group $figure]]
+    if {$found eq {0 0}} {
+      continue
+    }
+    if {$found ne {1 1}
+        || abs([dict get $flat_extremes $group $figure] - [dict get $readback_extremes $group $figure]) > 0.01} {
+      error "readback: flat $group $figure at $corner differs between the model session\
+        ([expr {[lindex $found 0] ? [dict get $flat_extremes $group $figure] : "none"}]) and the read-back\
+        ([expr {[lindex $found 1] ? [dict get $readback_extremes $group $figure] : "none"}])"
+    }
+  }
+}
+
+# Every figure of every port, model against flat
+set worst {}
+set least {}
+set compared 0
+set over {}
+foreach name [lsort -unique [concat [dict keys $flat] [dict keys $model]]] {
+  foreach rf {rise fall} {
+    foreach figure {setup hold clock_to_output_max clock_to_output_min} {
+      set in_flat  [dict exists $flat $name $rf $figure]
+      set in_model [dict exists $model $name $rf $figure]
+      if {!$in_flat && !$in_model} {
+        continue
+      }
+      if {!$in_flat || !$in_model} {
+        error "readback: $name $rf $figure at $corner has a path [expr {$in_flat ? "flat" : "in the model"}] only"
+      }
+      set group [dict get $flat $name group]
+      set amount [favour $figure [dict get $model $name $rf $figure] [dict get $flat $name $rf $figure]]
+      incr compared
+      if {![dict exists $worst $group $figure] || $amount > [lindex [dict get $worst $group $figure] 0]} {
+        dict set worst $group $figure [list $amount $name $rf]
+      }
+      if {![dict exists $least $group $figure] || $amount < [dict get $least $group $figure]} {
+        dict set least $group $figure $amount
+      }
+      if {$amount > $favour_limit} {
+        lappend over [list $amount $name $rf $figure]
+      }
+    }
+  }
+}
+
+# ==================================================================
+# Report
+# ==================================================================
+
+set model_extremes [group_extremes $model]
 
 set lines {}
-lappend lines "Timing model ${design_name}_$corner.lib and abstract $design_name.lef in a parent (ps)"
-lappend lines "Pins: [llength $abstract_pins] in the abstract and in the model, $applied constraints" ""
+lappend lines "Timing models $late_model (late) and $early_model (early) with the abstract\
+  $design_name.lef in a parent (ps)"
+lappend lines "Pins: [llength $abstract_pins] in the abstract and in the models, $applied constraints"
+lappend lines "Figures: $compared of [dict size $flat] ports, each against flat timing of\
+  $design_name.v and $design_name.spef at $corner"
+lappend lines "Favour: how far the model lies in the parent's favour at the port and transition\
+  where it lies furthest (named), at most $favour_limit"
+lappend lines "Pessimism: how far it lies against the parent where it lies furthest, negative where\
+  every port lies in the parent's favour" ""
+lappend lines [format "%-6s %-6s %-20s %10s %10s %10s %8s %10s  %s" \
+  group corner figure model flat difference favour pessimism port]
+foreach group [dict keys $port_groups] {
+  foreach figure {setup hold clock_to_output_max clock_to_output_min} {
+    if {![dict exists $worst $group $figure]} {
+      continue
+    }
+    set model_value [dict get $model_extremes $group $figure]
+    set flat_value  [dict get $readback_extremes $group $figure]
+    lassign [dict get $worst $group $figure] amount name rf
+    lappend lines [format "%-6s %-6s %-20s %10.3f %10.3f %10.3f %8.3f %10.3f  %s %s" \
+      $group $corner $figure $model_value $flat_value [expr {$model_value - $flat_value}] \
+      $amount [expr {-[dict get $least $group $figure]}] $name $rf]
+  }
+}
 
-if {$compare} {
-  set flat {}
-  set stream [open $readback_dir/dma_flat_$corner.txt]
-  foreach line [split [string trim [read $stream]] "\n"] {
-    lassign [split $line "\t"] group figure value
-    if {$group ne "unused"} {
-      dict set flat $group $figure $value
-    }
-  }
-  close $stream
+puts [join $lines "\n"]
 
-  lappend lines [format "%-15s %-22s %10s %10s %10s" group figure model flat difference]
-  foreach line [dma_lines $figures] {
-    lassign $line group figure value
-    if {![dict exists $flat $group $figure]} {
-      error "readback: no flat figure for $group $figure at $corner"
-    }
-    set reference [dict get $flat $group $figure]
-    lappend lines [format "%-15s %-22s %10s %10.3f %10.3f" $group $figure $value \
-      $reference [expr {$value - $reference}]]
-    dict unset flat $group $figure
-  }
-  dict for {group rest} $flat {
-    if {[dict size $rest]} {
-      error "readback: no model figure for $group [dict keys $rest] at $corner"
-    }
-  }
-} else {
-  lappend lines [format "%-15s %-22s %10s" group figure model]
-  foreach line [dma_lines $figures] {
-    lappend lines [format "%-15s %-22s %10s" {*}$line]
-  }
+if {[llength $over]} {
+  set over [lsort -real -decreasing -index 0 $over]
+  lassign [lindex $over 0] amount name rf figure
+  error "readback: FAIL, [llength $over] model figures lie more than $favour_limit ps in the parent's favour\
+    at $corner, worst $name $rf $figure by [format %.3f $amount] ps"
 }
 
 set stream [open $readback_dir/parent_$corner.txt w]
-puts $stream [join $lines "\n"]
+puts $stream "[join $lines "\n"]\n"
 close $stream
 
+set entries {}
+dict for {group figures} $worst {
+  dict for {figure entry} $figures {
+    lappend entries [concat $entry [list $figure]]
+  }
+}
+set furthest [lindex [lsort -real -decreasing -index 0 $entries] 0]
+puts "readback: $corner models against flat, $compared figures, furthest in the parent's favour\
+  [format %.3f [lindex $furthest 0]] ps ([join [lrange $furthest 1 end]])"
 puts "readback: $readback_dir/parent_$corner.txt"
 puts "readback: runtime [expr {[clock seconds] - $start_time}] s"

@@ -102,39 +102,35 @@ foreach mode $modes {
 }
 
 # ==================================================================
-# DMA ports
+# Port groups
 # ==================================================================
 
-source flow/views_dma.tcl
+# Extremes of each port group in the functional mode, against which the
+# timing models are judged
+source flow/views_ports.tcl
 
 sta::set_cmd_scene [sta::find_scene func]
+zero_port_budgets
+set extremes [path_extremes -scenes func]
 
-# Inputs that drive nothing and outputs that are tied off have no path
-set unused {}
-foreach port [get_ports dma_*] {
-  set name [get_full_name $port]
-  if {[get_property $port direction] eq "input"} {
-    if {![llength [get_fanout -from $port -flat -endpoints_only -trace_arcs all]]} {
-      lappend unused $name
-    }
-  } elseif {[sta::pin_sim_logic_value [sta::get_port_pin_error port $name]] in {0 1}} {
-    lappend unused $name
+set stream [open $views_dir/readback/groups_flat_$corner.txt w]
+dict for {group figures} $extremes {
+  dict for {figure value} $figures {
+    puts $stream [join [list $group $figure [format %.3f $value]] "\t"]
+  }
+}
+close $stream
+
+lappend lines "" "Port groups in the functional mode, port delays and uncertainty at zero" ""
+lappend lines [format "%-6s %-20s %10s" group figure flat]
+dict for {group figures} $extremes {
+  dict for {figure value} $figures {
+    lappend lines [format "%-6s %-20s %10.3f" $group $figure $value]
   }
 }
 
-set figures [dma_figures $unused -scenes func]
-
-set stream [open $views_dir/readback/dma_flat_$corner.txt w]
-foreach line [dma_lines $figures] {
-  puts $stream [join $line "\t"]
-}
-puts $stream [join [concat unused $unused] "\t"]
-close $stream
-
-lappend lines "" "DMA ports without a path (unused inputs, tied outputs): [llength $unused]" ""
-
 set stream [open $views_dir/readback/flat_$corner.txt w]
-puts $stream [join $lines "\n"]
+puts $stream "[join $lines "\n"]\n"
 close $stream
 
 puts "readback: runtime [expr {[clock seconds] - $start_time}] s"
