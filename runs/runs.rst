@@ -286,3 +286,13 @@ and end caps.
      - n/a
      - n/a
      - ``r18_views_readback.rst``
+   * - V-C5b
+     - make views with timing models bounded by flat timing on C5
+     - 92,620
+     - +19.2 (read back, SS)
+     - 0
+     - +7.0 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``r21_bounded_models.rst``
