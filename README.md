@@ -23,7 +23,9 @@ signoff/tenaya_dls.toml --release` (run R-C5) passes. The stand-alone
 constraints, the clock reports and the read-back of the views were added
 to `make views` after that commit, and were written from C5's final
 database by `make views` of a later commit (run V-C5). The runs are
-recorded in `runs/r19_c5_release.rst`. The block is signed off against
+recorded in `runs/r19_c5_release.rst`. Run V-C5b wrote the views of C5
+again with timing models bounded by flat timing
+(`runs/r21_bounded_models.rst`). The block is signed off against
 the limits of the specification. The points that no check covers are
 listed under "Not checked".
 
@@ -115,11 +117,11 @@ the draw, and `runs/r07_mutants.rst` argues that each changes no output.
 - DRC: the deck ran on 136 of the die's 676 windows, and markers of
   the 17 rules that stock blocks also break are not judged.
 - Scan: no ATPG was run, so there are no patterns and no fault coverage.
-- Timing models: they cover the functional mode only. At the DMA ports
-  their setup and hold read 15 to 41 ps low and their earliest
-  clock-to-output 13 to 164 ps late against flat timing (run V-C4,
-  `runs/r18_views_readback.rst`). Panel, AHB-Lite, TAP and scan ports
-  were not compared, and TT was not read back flat.
+- Timing models: they cover the functional mode only, and they match
+  flat timing in the environment of the constraints (their drivers,
+  loads and 5% derates), where every figure of every port agrees within
+  0.002 ps at SS, TT and FF (run V-C5b, `runs/r21_bounded_models.rst`).
+  A parent with other drivers or derates was not tried.
 
 ## Hand-off views
 
@@ -132,7 +134,8 @@ datasheet for chip integration.
 |---|---|
 | Layout (GDS, SRAM macros as empty cells) | `build/views/tenaya_dls.gds` |
 | Abstract (LEF) | `build/views/tenaya_dls.lef` |
-| Timing models (Liberty, functional mode) | `build/views/tenaya_dls_SS.lib`, `tenaya_dls_TT.lib`, `tenaya_dls_FF.lib` |
+| Timing models (Liberty, functional mode), late | `build/views/tenaya_dls_SS.lib`, `tenaya_dls_TT.lib`, `tenaya_dls_FF.lib` |
+| Timing models, early (`read_liberty -min`) | `build/views/tenaya_dls_SS_early.lib`, `_TT_early.lib`, `_FF_early.lib` |
 | Netlist (without fill and tap cells) | `build/views/tenaya_dls.v` |
 | Parasitics (SPEF) | `build/views/tenaya_dls.spef` |
 | Constraints by mode | `build/views/tenaya_dls_func.sdc`, `tenaya_dls_bist.sdc`, `tenaya_dls_shift.sdc`, `tenaya_dls_capture.sdc`, with `tenaya_dls_common.tcl` |
@@ -144,10 +147,13 @@ datasheet for chip integration.
 | Read-back of constraints and models | `build/views/readback.txt` |
 
 The abstract covers M1 to M8 over the L and leaves the notch free. VDD
-and VSS are pins on the M9 straps, where the bumps land. Each timing
-model is written in a session of its own from the extracted parasitics,
-with the clock ports undriven and without derates and clock uncertainty,
-which the parent applies. The mode constraints source the sign-off
+and VSS are pins on the M9 straps, where the bumps land. The timing
+models take the arcs of every clocked port from flat timing of the
+netlist and SPEF, one corner a session. A parent reads the late and the
+early model of a corner with `read_liberty -max` and `-min` and derates
+their clock-to-output arcs by 5%, while their checks carry the block's
+own derates. `make views` fails when any figure of a model lies more
+than 2 ps in the parent's favour. The mode constraints source the sign-off
 command's `sdc.tcl` and expect `::clock_tree_built` set to 1 with
 propagated clocks. The stand-alone constraints need neither: each budget
 is resolved against the clock port with the reference register's
