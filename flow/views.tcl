@@ -33,7 +33,8 @@ if {$view_corner eq ""} {
   file copy -force $route_dir/final.v    $views_dir/$design_name.v
   file copy -force $route_dir/final.spef $views_dir/$design_name.spef
   file copy -force $route_dir/final.gds  $views_dir/$design_name.gds
-  file copy -force $::env(VIEW_SCAN_CHAINS) $views_dir/${design_name}_scan_chains.txt
+  set scan_chains [expr {[info exists ::env(VIEW_SCAN_CHAINS)] ? $::env(VIEW_SCAN_CHAINS) : "$build_dir/scan_chains.txt"}]
+  file copy -force $scan_chains $views_dir/${design_name}_scan_chains.txt
 
   # Mode constraints and the file that they share
   foreach mode {func bist shift capture} {

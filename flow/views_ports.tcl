@@ -68,8 +68,8 @@ proc port_figures {} {
     set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
 
     # Inputs, captured on the next rising edge for setup and on the same
-    # one for hold
-    # An input that reaches no endpoint reads a slack of 0, not INF
+    # one for hold. An input that reaches no endpoint reads a slack of 0,
+    # not INF, so it is skipped.
     foreach port [group_ports $group input] {
       set name [get_full_name $port]
       if {![llength [get_fanout -from $port -flat -endpoints_only -trace_arcs all]]} {
