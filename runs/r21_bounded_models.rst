@@ -15,7 +15,9 @@ VIEWS_THREADS=2``) and took 9 min 8 s on a machine shared with other
 runs (load average 18 on 15 cores). The stand-alone constraints and the
 flat read-back of every mode repeat run V-C5 to the last digit at SS and
 FF, and at TT they give setup +125.910 ps and hold +15.632 ps, against
-S-C5's +15.6 ps hold at TT.
+S-C5's +15.6 ps hold at TT. Commit 0126457 changed only a default and a
+comment, and the sessions that depend on them, run again on the same
+folder, gave the same figures.
 
 .. code-block:: text
 
