@@ -11,7 +11,7 @@ Run V-C5b: timing models bounded by flat timing on C5
 copies of C5's ``final.odb``, ``final.v``, ``final.spef``, ``final.gds``
 and ``scan_chains.txt``, read unchanged, into an empty views folder. It
 ran three sessions at a time on two threads each (``VIEWS_JOBS=3
-VIEWS_THREADS=2``) and took 9 min 8 s on a machine shared with other
+VIEWS_THREADS=2``) and took 9 min 8 s on a machine busy with other
 runs (load average 18 on 15 cores). The stand-alone constraints and the
 flat read-back of every mode repeat run V-C5 to the last digit at SS and
 FF, and at TT they give setup +125.910 ps and hold +15.632 ps, against
