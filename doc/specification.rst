@@ -680,3 +680,80 @@ supply pins to the core's M6 straps. VDD and VSS bumps alternate on a
 50 um checkerboard, offset 10 um from the die corner, which puts three
 columns or rows of bumps on each arm: 11 VDD and 10 VSS bumps at S =
 251.4 um. Signals route on M2 to M7 only.
+
+10 ECO of release 1.1
+=====================
+
+Release 1.1 is made on the routed database of release 1.0 (run C5), whose
+RTL, scripts and database stay as they are, so that ``make`` still builds
+release 1.0 unchanged. The RTL, model and bench changes are patches in
+``eco/``, which ``make eco-source`` applies to a copy of the sources under
+``build/eco1/src``. The copy is synthesized with the frozen synthesis
+script, and ``make eco1`` changes the frozen final database in the steps
+below. The ECO has its own sign-off configuration,
+``signoff/tenaya_dls_eco1.toml``, with the same locked limits.
+
+10.1 Logic patch
+----------------
+
+No tool computes the patch. ``scripts/eco_cones.py`` reads the frozen and
+the patched synthesis netlists and gives every flop output and input port
+the same random 16,384-bit word in both. The value of every net then
+follows from the cells' Liberty functions. An endpoint (a pin of a flop,
+clock gate or macro, or an output port) is changed when its word differs
+between the two netlists or when its cone reads a new flop. Because ABC
+maps the flat netlist anew, the two netlists share no gate names, so a
+structural comparison marks thousands of endpoints. The values mark
+exactly the new flops and the read data register.
+
+The cones of the changed endpoints are copied from the patched netlist,
+down to the flops by name. A net of a copied cone whose word equals that
+of a frozen net that the routed netlist still has, with the same driver,
+is taken from the layout instead, so only logic that differs is copied.
+Equal words are not a proof, so the equivalence check of the ECO's
+sign-off, which proves the ECO'd netlist equal to the patched synthesis,
+stands behind this choice.
+
+``flow/eco1_patch.tcl`` then makes the patch on the database. New flops
+become their scan twins, as in scan insertion. A rewired start pin loses
+its old net, and every cell that then drives nothing is removed, back
+through the old cone. A constant output that a tie cell drove gets an
+output buffer like every other output.
+
+10.2 Placement, clock and scan
+------------------------------
+
+Fill and decap are removed, every start cell is locked, and each new cell
+starts at the mean place of the start cells that it connects to, then
+legalized by ``detailed_placement``. A new flop is clocked from the
+nearest leaf net of the tree of its own clock root (the ``clk`` port or
+the clock gate that the patched netlist names), reached through the tree's
+buffers.
+
+New flops are added to the chains one at a time to the shortest chain,
+so that the 16 lengths still differ by one flop at most. Each chain takes
+first the flops of a clock key that it already holds, at the link between
+two flops of that key nearest to them. Where a chain has no such key, the
+flops go in at its nearest link with a lockup latch on the source flop's
+clock at each change of key, as scan insertion does. The chain file is
+written anew.
+
+10.3 Repair and route
+---------------------
+
+Repair works on the extracted parasitics of the frozen run, and new nets
+carry none until they are routed. The nets between start cells are held
+with ``dont_touch``, so repair can only buffer or resize on nets that
+reach a new cell: a start cell whose net takes new loads may be resized.
+Fill goes back in as in the frozen flow, and every fill cell that stands
+where a start fill cell of the same master stood takes back its name.
+Every net whose pins changed or moved loses its wires.
+
+The database keeps the global route's guides of every net, and the
+detailed router's track assignment lays wires for every net that has
+guides, over the wires that routed nets keep. That was the cause of the
+917,916 markers of the ECO stage's touched-net route in run E-C3 (track
+assignment of 403,602 vertical wires for 42 touched nets). In
+``flow/eco1_route.tcl`` only the nets without wires keep their guides.
+The frozen finish stage then writes the final database, netlist, GDS and
+SPEF into ``build/eco1/route``.

@@ -101,7 +101,7 @@ eco-checks: $(ECO_ROUTE_DIR)/final.odb
 
 eco-views: $(ECO_ROUTE_DIR)/final.odb
 	$(MAKE) --no-print-directory -f flow/views.mk -j$(VIEWS_JOBS) views-files \
-	  ROUTE_DIR=$(ECO_ROUTE_DIR) VIEWS_DIR=$(ECO_DIR)/views
+	  ROUTE_DIR=$(ECO_ROUTE_DIR) VIEWS_DIR=$(ECO_DIR)/views SCAN_CHAINS=$(ECO_DIR)/scan_chains.txt
 
 # What CI runs of the ECO's configuration
 eco-signoff-function: $(ECO_DIR)/design.json

@@ -90,7 +90,17 @@ foreach net [$block getNets] {
 
 set start_insts [dict create]
 foreach inst [$block getInsts] {
-  dict set start_insts [$inst getName] [[$inst getMaster] getName]
+  dict set start_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# A cell that is new, or a start cell with another size or place
+proc changed_cell {inst} {
+  global start_insts
+  set name [$inst getName]
+  if {![dict exists $start_insts $name]} {
+    return 1
+  }
+  return [expr {[dict get $start_insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
 }
 
 # Fill and decap are taken out for the new cells and put back where
@@ -405,12 +415,11 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Start cells are locked, so only new cells move
+# Start cells are locked, so only new and resized cells move
 proc lock_start_cells {} {
-  global start_insts
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $start_insts [$inst getName]]} continue
+    if {[changed_cell $inst]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -803,40 +812,9 @@ global_route -end_incremental -congestion_report_file $eco_route_dir/eco1_conges
 # Fill
 # ==================================================================
 
-# Old fill goes back wherever no new cell now stands
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $start_insts [$inst getName]]} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set restored 0
-set dropped {}
-foreach record $fill_records {
-  lassign $record name master_name location orient
-  set master [[ord::get_db] findMaster $master_name]
-  lassign $location x y
-  set width [$master getWidth]
-  set clash 0
-  if {[dict exists $rows $y]} {
-    foreach span [dict get $rows $y] {
-      if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
-        set clash 1
-        break
-      }
-    }
-  }
-  if {$clash} {
-    lappend dropped $name
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr restored
-}
-
+# Fill goes in as in the frozen flow, and every fill cell that stands
+# where a start fill cell of the same master stood takes back its name,
+# so that only the fill around new and changed cells is new
 set fill_masters {}
 foreach flavour [dict keys $flavours] {
   foreach base $fill_cells {
@@ -846,7 +824,24 @@ foreach flavour [dict keys $flavours] {
 filler_placement -prefix $eco_fill_prefix $fill_masters
 check_placement -verbose
 global_connect
-puts "eco1_patch: $restored fill cells put back, [llength $dropped] under new cells"
+
+set old_fill [dict create]
+foreach record $fill_records {
+  lassign $record name master_name location orient
+  dict set old_fill "$location $master_name" $name
+}
+set restored 0
+foreach inst [$block getInsts] {
+  if {![string match "${eco_fill_prefix}*" [$inst getName]]} continue
+  set key "[$inst getLocation] [[$inst getMaster] getName]"
+  if {[dict exists $old_fill $key]} {
+    $inst rename [dict get $old_fill $key]
+    dict unset old_fill $key
+    incr restored
+  }
+}
+set dropped [dict values $old_fill]
+puts "eco1_patch: $restored fill cells as before, [llength $dropped] start fill cells gone"
 
 # ==================================================================
 # Touched nets
@@ -873,12 +868,21 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-dict for {name master} $start_insts {
+set resized {}
+dict for {name record} $start_insts {
+  set master [lindex $record 0]
   set inst [$block findInst $name]
-  if {$inst eq "NULL" && ![string match *FILL* $master] && ![string match DECAP* $master]} {
-    incr removed
+  if {$inst eq "NULL"} {
+    if {![string match *FILL* $master] && ![string match DECAP* $master]} {
+      incr removed
+    }
+  } elseif {[changed_cell $inst]} {
+    lappend resized "$name [lindex $record 0] -> [[$inst getMaster] getName]"
   }
 }
+set stream [open $eco_dir/changed_cells.txt w]
+puts $stream [join $resized "\n"]
+close $stream
 
 set stream [open $eco_dir/removed_cells.txt w]
 puts $stream [join $removed_cells "\n"]

@@ -16,10 +16,9 @@ set block [ord::get_db_block]
 # Guides
 # ==================================================================
 
-# The database keeps the global route's guides of every net. The router
-# takes a net with guides as one to route, and in its first passes lays
-# track wires for it over the wires it already has, so only the nets
-# without wires keep theirs.
+# The database keeps the global route's guides of every net, and track
+# assignment lays wires for every net that has guides, over the wires
+# that routed nets keep. Only the nets without wires keep their guides.
 set kept 0
 set cleared 0
 foreach net [$block getNets] {
@@ -42,6 +41,7 @@ puts "eco1_route: guides kept on $kept unrouted nets, cleared on $cleared routed
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route \
   -output_drc $eco_route_dir/eco1_drc.rpt \
+  -drc_report_iter_step 1 \
   -verbose 1
 
 set violations [drt::detailed_route_num_drvs]
