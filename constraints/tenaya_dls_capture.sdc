@@ -34,9 +34,9 @@ scan_port_budgets
 # Crossings and resets
 # ==================================================================
 
-# The clocks are in phase here, but the crossings keep their functional
-# treatment. Their receivers are synchronizers or handshake registers, and
-# the flow repairs no hold between the two clocks.
-clock_crossings 10000 10000
+# A capture pulse may leave either the old or the new tck value in the
+# two clk-side receivers whose hold is released, so the patterns treat
+# what they capture as unknown
+scan_clock_crossings
 
 scan_reset_budgets

@@ -34,9 +34,8 @@ scan_port_budgets
 # Crossings and resets
 # ==================================================================
 
-# The clocks are in phase here, but the crossings keep their functional
-# treatment. Their receivers are synchronizers or handshake registers, and
-# the flow repairs no hold between the two clocks.
-clock_crossings 10000 10000
+# In shift scan_en selects SI at the two clk-side receivers whose hold is
+# released, so no shifting path loses its check
+scan_clock_crossings
 
 scan_reset_budgets
