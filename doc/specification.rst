@@ -339,9 +339,11 @@ TAP      tck     20 ns         10 ns          asynchronous to ``clk`` outside sc
 
 Every crossing between ``tck`` and ``clk`` goes through a two-flop
 synchronizer, ``tdls_sync``, or is data held stable under a four-phase
-handshake whose request and acknowledge pass such synchronizers. Each
-crossing path is bounded by ``set_max_delay -ignore_clock_latency`` and
-released for hold by ``set_false_path -hold``.
+handshake whose request and acknowledge pass such synchronizers. In
+``func`` and ``bist`` each crossing path is bounded by
+``set_max_delay -ignore_clock_latency`` and released for hold by
+``set_false_path -hold``. The scan modes time the two clocks together
+(section 6.1).
 
 4.2 Clock trees
 ---------------
@@ -472,6 +474,17 @@ their lengths and their lockup latches to a chain file, from which the
 tester's shift depth is taken. ``rst_n`` and ``trst_n`` must be held high
 during shift, since in ``scan_mode`` they reach the reset copies and the
 TAP's flops directly.
+
+In ``shift`` and ``capture`` the tester drives ``clk`` and ``tck`` in
+phase, so the constraints time them as one synchronous pair, and the
+chain's two links between them are checked for setup and hold through
+their lockup latches. Hold is released only at the D pins of the
+``clk`` side's request synchronizer (``u_request_sync.stage1_reg``) and
+start bit (``start_q_reg``) in ``u_tap.u_command_clk``. ``tck`` reaches
+its registers 100 to 170 ps ahead of ``clk``, so both take a value that
+``tck`` launched on the same edge. In ``shift`` neither D pin is
+selected. After a capture either register may hold the old or the new
+value, so the patterns must treat both as unknown.
 
 6.2 Memory BIST
 ---------------
