@@ -240,6 +240,19 @@ test or run that covers it. Bench runs are named by their plusargs
        (specification 7).
      - run C5: no port net over 100 um, and ``signoff`` rtl 7 of 7 on
        S-C5 (``runs/r17_rtl_by_stage.rst``)
+   * - R3-9
+     - The scan-mode constraints released hold between ``clk`` and
+       ``tck`` in both directions, although the tester drives the two in
+       phase, so chain 2's links through ``scan_lockup_2_0`` (into the
+       ``tdo`` register) and ``scan_lockup_2_2`` (back into ``clk``) had
+       no hold check.
+     - medium
+     - ``shift`` and ``capture`` time the two clocks as one synchronous
+       pair. Hold is released only at the D pins of the ``clk`` side's
+       request synchronizer and start bit, which the patterns treat as
+       unknown after a capture (specification 6.1).
+     - run H-C5 on C5: hold met on both links at SS, TT and FF, by
+       177.2 ps at least (into ``tdo`` at FF, ``runs/r20_scan_hold.rst``)
 
 2 Review of the architecture changes
 ====================================

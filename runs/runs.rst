@@ -286,3 +286,13 @@ and end caps.
      - n/a
      - n/a
      - ``r18_views_readback.rst``
+   * - H-C5
+     - timing groups and crossings on C5 with clk and tck timed together in shift and capture: all pass, chain links between the clocks met
+     - 92,620
+     - +19.2 (sign-off, SS)
+     - 0
+     - +7.0 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``r20_scan_hold.rst``

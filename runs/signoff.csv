@@ -6,10 +6,10 @@ tenaya_dls,bench_row_cycles,482
 tenaya_dls,cell_area_um2,12369.7
 tenaya_dls,core_area_um2,62915.7
 tenaya_dls,die_area_um2,63202
-tenaya_dls,excepted_endpoints,1100
-tenaya_dls,exceptions,34
+tenaya_dls,excepted_endpoints,880
+tenaya_dls,exceptions,28
 tenaya_dls,hold_slack_ns,0.007024
-tenaya_dls,max_delays_ns,30.909
+tenaya_dls,max_delays_ns,20.909
 tenaya_dls,period_ns,0.909
 tenaya_dls,power_mw,97.111
 tenaya_dls,setup_slack_ns,0.019213
