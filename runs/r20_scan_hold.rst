@@ -22,7 +22,9 @@ only at the D pins of ``u_tap.u_command_clk.u_request_sync.stage1_reg``
 and ``u_tap.u_command_clk.start_q_reg``. ``tck`` reaches its registers
 100 to 170 ps ahead of ``clk`` (the clock reports of run V-C5), so both
 sample a value that ``tck`` launched on the same edge, and they miss hold
-at every corner when it is checked, as the table shows (ps). In shift
+at every corner when it is checked, as the table shows (ps, from sessions
+set up as in section 2 with the exception removed by
+``unset_path_exceptions``). In shift
 ``scan_en`` selects SI at both. After a capture the patterns must treat
 both as unknown (specification 6.1).
 
@@ -34,15 +36,15 @@ Released D pin, worst hold path from ``tck``    SS         TT         FF
 ==============================================  =========  =========  =========
 
 The other direction keeps its hold checks. The acknowledge synchronizer
-and the 94 registers that load the status snapshot take their data from
+and the 94 registers that take the status snapshot take their data from
 ``clk``, which arrives later, and pass by 100.6 ps at FF. The func, bist
 and flow constraints are unchanged, and so is the layout.
 
 1 Sign-off groups
 =================
 
-The timing groups and the crossings were run from the worktree on the
-release database of run C5, read unchanged, with 4 threads on a shared
+The timing groups and the crossings were run from a checkout of the
+change on the release database of run C5, read unchanged, with 4 threads on a shared
 machine, in 22 min 14 s:
 
 .. code-block:: text
