@@ -54,10 +54,12 @@ $(ECO_SYNTH_DIR)/tenaya_dls.v: $(ECO_DIR)/design.json flow/synth.tcl $(SYNTH_MER
 # Layout
 # ==================================================================
 
-# The cones that differ between the two syntheses
-$(ECO_DIR)/patch.tcl: $(SYNTH_DIR)/$(SYNTH_TOP).v $(ECO_SYNTH_DIR)/tenaya_dls.v scripts/eco_cones.py
+# The cones that differ between the two syntheses, with the nets that the
+# frozen routed netlist still has
+$(ECO_DIR)/patch.tcl: $(SYNTH_DIR)/$(SYNTH_TOP).v $(ECO_SYNTH_DIR)/tenaya_dls.v $(ROUTE_DIR)/final.odb \
+                      scripts/eco_cones.py
 	$(PYTHON) scripts/eco_cones.py --frozen $(SYNTH_DIR)/$(SYNTH_TOP).v \
-	  --patched $(ECO_SYNTH_DIR)/tenaya_dls.v \
+	  --patched $(ECO_SYNTH_DIR)/tenaya_dls.v --routed $(ROUTE_DIR)/final.v \
 	  --liberty $(SYNTH_MERGED_LIB) $(SYNTH_MACRO_LIBS) \
 	  --output $@ --report $(ECO_DIR)/patch.txt
 

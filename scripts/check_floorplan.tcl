@@ -76,7 +76,9 @@ set row_height [$site getHeight]
 set cell_area  0.0
 set macro_area 0.0
 set macros     {}
+# Fill and decap of a routed database are free space
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set box  [$inst getBBox]
   set area [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
   if {[[$inst getMaster] isBlock]} {
