@@ -1800,16 +1800,14 @@ module tenaya_dls_tb;
     ahb_write(ADDR_IRQ_ENABLE, 32'h0);
   endtask
 
-  // CLIPPED is read back to back over the end of a run, two cases that
-  // leave different counts taking turns, until ahb_irq shows the engine
-  // done. Each case runs twice with the reads one cycle apart, so that the
-  // edge that sets IRQ_STATUS[0] falls once in the wait state of a read and
-  // once at its end. A read whose data phase holds that edge returns the
-  // count before it.
+  // CLIPPED is read back to back across the end of a run, with two cases
+  // that leave different counts taking turns. Each case runs twice with
+  // the reads one cycle apart, so that the edge E that sets IRQ_STATUS[0]
+  // ends the wait state of one read and the data phase of another. A read
+  // whose address phase is taken before E returns the old count.
   task automatic test_clipped_update();
     string       names [2];
-    int          slot;
-    int          next_slot;
+    int          slots [3];
     logic [31:0] data [64];
     longint      read_edge [64];
     logic        resp;
@@ -1836,24 +1834,29 @@ module tenaya_dls_tb;
       end
       repeat (run / 2) @(posedge clk);
 
-      // two reads queued at any time keep them back to back
+      // Three reads are kept posted, because the next address phase is
+      // taken at the edge that ends a read, before its waiter wakes.
       reads     = 0;
       after_irq = 0;
-      u_ahb.post(ADDR_CLIPPED, 1'b0, 3'd2, 32'h0, 2'b10, 1'b1, 0, slot);
+      u_ahb.post(ADDR_CLIPPED, 1'b0, 3'd2, 32'h0, 2'b10, 1'b1, 0, slots[0]);
+      u_ahb.post(ADDR_CLIPPED, 1'b0, 3'd2, 32'h0, 2'b10, 1'b1, 0, slots[1]);
       while (after_irq < 4 && reads < 64) begin
-        u_ahb.post(ADDR_CLIPPED, 1'b0, 3'd2, 32'h0, 2'b10, 1'b1, 0, next_slot);
-        u_ahb.wait_slot(slot, data[reads], resp, waits, early);
-        read_edge[reads] = u_ahb.slot_end(slot);
+        u_ahb.post(ADDR_CLIPPED, 1'b0, 3'd2, 32'h0, 2'b10, 1'b1, 0, slots[(reads + 2) % 3]);
+        u_ahb.wait_slot(slots[reads % 3], data[reads], resp, waits, early);
+        read_edge[reads] = u_ahb.slot_end(slots[reads % 3]);
         if (resp || waits != 1) begin
           fail($sformatf("CLIPPED read %0d: response %0d after %0d wait states", reads, resp, waits));
         end
+        if (reads > 0 && read_edge[reads] != read_edge[reads - 1] + 2) begin
+          fail($sformatf("CLIPPED reads %0d and %0d not back to back", reads - 1, reads));
+        end
         reads = reads + 1;
-        slot  = next_slot;
         if (ahb_irq) begin
           after_irq = after_irq + 1;
         end
       end
-      u_ahb.wait_slot(slot, expected, resp, waits, early);
+      u_ahb.wait_slot(slots[reads % 3], expected, resp, waits, early);
+      u_ahb.wait_slot(slots[(reads + 1) % 3], expected, resp, waits, early);
 
       // ahb_irq rises two edges after the update
       update_edge = -1;
