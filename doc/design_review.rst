@@ -254,6 +254,70 @@ test or run that covers it. Bench runs are named by their plusargs
      - run H-C5 on C5: hold met on both links at SS, TT and FF, by
        177.2 ps at least (into ``tdo`` at FF, ``runs/r20_scan_hold.rst``)
 
+   * - R4-1
+     - The timing models read setup 21 to 34 ps low, hold 30 to 41 ps low
+       and the earliest clock-to-output 13 to 164 ps late at the DMA
+       ports at SS (run V-C4), all in the parent's favour, so a parent
+       could pass a hold check that fails in flat timing.
+     - high
+     - Each corner has a late and an early model whose arcs come from
+       flat timing of the netlist and SPEF, and ``make views`` fails when
+       any figure lies more than 2 ps in the parent's favour
+       (integration notes 7.1).
+     - run V-C5b: every figure of every port group within 0.002 ps at SS,
+       TT and FF, and the read-back fails on the old models
+       (``runs/r21_bounded_models.rst``)
+   * - R4-2
+     - The views of release 1.0 came from a later commit's ``make views``
+       (run V-C5), so no single commit builds that release.
+     - medium
+     - ``make signoff`` builds the frozen database, its views and
+       sign-off, then the ECO, its views, the project's checks on its
+       netlist and its own sign-off, all from one commit.
+     - open: the release 1.1 runs started from C5's database
+       (``runs/r22_eco1_clipped.rst``)
+   * - R4-3
+     - The ECO took a frozen net in place of a patched one when their
+       random words were equal. Near-constant words matched unrelated
+       nets: with ``stat_en`` and ``fs_en`` low, a STATUS read returned
+       bits [2:1] as 1 where the patched RTL gives 0.
+     - high
+     - A net is reused only when it reads the same flops and ports, at
+       most 20, and has the same truth table over all their values
+       (specification 10.1).
+     - ``signoff`` equiv and rtl on run S-E1
+   * - R4-4
+     - ``make eco-patch`` called ``scripts/eco_cones.py`` without the
+       routed netlist that it needs, so ``make eco1`` stopped on a clean
+       checkout.
+     - high
+     - The rule passes ``--routed`` and depends on the frozen final
+       database.
+     - ``make eco-patch`` in run E1
+   * - R4-5
+     - The ECO's configuration kept placement and clock tree with no
+       exceptions, while the ECO removes start cells and adds clock
+       sinks, so its frozen check failed by design.
+     - medium
+     - ``[frozen] except`` lists the 223 removed cells and the 60 added
+       sinks, with their reason.
+     - ``signoff`` frozen on run S-E1
+   * - R4-6
+     - The specification estimated the ECO at about 310 cells, from the
+       cones that feed only new or changed registers, while it copies
+       whole cones: 872 cells were added.
+     - low
+     - The goals on ``cells_added``, ``cells_removed`` and
+       ``cells_moved`` are derived from the patch (specification 10.4).
+     - ``signoff`` goals on run S-E1
+   * - R4-7
+     - The register unit bench ``tb/unit/regs_tb.sv`` reports an unknown
+       response at cycle 3 under Icarus 13, on release 1.0 and 1.1 alike.
+     - low
+     - None yet. The full-chip bench, which covers the registers and
+       ``CLIPPED``, passes.
+     - open (listed in the README)
+
 2 Review of the architecture changes
 ====================================
 
@@ -266,3 +330,19 @@ findings. Reset entry and release cycle by cycle in every unit, the
 collar sequence and its value in each mode, shift hold with ``scan_en``
 free, the rear-row and front-row cycle budgets at LANES = 2, and the area,
 channel and pin arithmetic at 251.4 um held.
+
+3 Review of release 1.1
+=======================
+
+The ``CLIPPED`` change (specification 3.6, interface 3.5) and its ECO
+plan (specification 10) were reviewed against the requirements in the
+same way, with the patch applied to a copy of the RTL and the ECO's first
+patch of the layout. Rows R4-3 to R4-7 are its findings, and R4-1 and
+R4-2 come from the review of the release 1.0 hand-off. These cases held:
+a read whose address phase is taken at the update edge or at the edge
+before it (new and old value, as the interface states), the count at the
+row end with two lanes for W = 4 to 960, a reset in the middle of a run,
+``PASSES`` = 0 after a run with more passes, back-to-back runs and a
+start refused while busy, the 20-bit field, the alignment of the flags
+with the corrected point, and the new flops in the scan chains, on their
+own clock trees, and in BIST mode.

@@ -720,12 +720,14 @@ structural comparison marks thousands of endpoints. The values mark
 exactly the new flops and the read data register.
 
 The cones of the changed endpoints are copied from the patched netlist,
-down to the flops by name. A net of a copied cone whose word equals that
-of a frozen net that the routed netlist still has, with the same driver,
-is taken from the layout instead, so only logic that differs is copied.
-Equal words are not a proof, so the equivalence check of the ECO's
-sign-off, which proves the ECO'd netlist equal to the patched synthesis,
-stands behind this choice.
+down to the flops by name. A net of a copied cone is taken from the
+layout instead when a net of the frozen netlist, which the routed netlist
+still has with the same driver, reads the same flops and ports, at most
+20 of them, and has the same truth table over all their values. Equal
+random words only pick the candidates. A first version took equal words
+as proof. Near-constant words, such as an address decode ANDed with
+other conditions, then matched unrelated nets, and a review showed a
+STATUS read that the copied logic got wrong.
 
 ``flow/eco1_patch.tcl`` then makes the patch on the database. New flops
 become their scan twins, as in scan insertion. A rewired start pin loses
@@ -770,3 +772,32 @@ assignment of 403,602 vertical wires for 42 touched nets). In
 ``flow/eco1_route.tcl`` only the nets without wires keep their guides.
 The frozen finish stage then writes the final database, netlist, GDS and
 SPEF into ``build/eco1/route``.
+
+10.4 Sign-off configuration and goals
+-------------------------------------
+
+``signoff/tenaya_dls_eco1.toml`` includes the locked limits and the
+settings that it shares with the release configuration
+(``signoff/tenaya_dls.common.toml``). Its ``design`` is the patched copy's
+``design.json``, its ``files.synth`` the synthesis of the patched RTL, so
+that the equivalence check proves the ECO'd netlist equal to it and the
+RTL check compares it with the patched RTL. Its ``[frozen]`` table starts
+at the frozen final database and keeps the pins, their order, the
+outline, the placement and the clock tree, with each removed or resized
+start cell and each added clock sink listed with its reason.
+
+The goals bound the size of the ECO from the size of the patch, taken
+from the two syntheses of the patched and the frozen RTL:
+
+=================  =====  =====================================================
+Figure             Bound  Derivation
+=================  =====  =====================================================
+``cells_added``    650    48 flops and 510 copied cells, 2 output buffers, at
+                          most 2 lockup latches for each of 16 chains, and
+                          repair buffers up to a tenth of the patch (56)
+``cells_removed``  300    the 269 cells of the frozen netlist that fed only the
+                          changed endpoints, the 2 tie cells of
+                          ``ahb_hrdata`` [15:14], and the flow's buffers
+                          among them
+``cells_moved``    0      start cells are locked in every legalization
+=================  =====  =====================================================

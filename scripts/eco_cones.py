@@ -190,6 +190,7 @@ class Cones:
         self.values = {}
         self.reads_new = {}
         self.compiled = {}
+        self.supports = {}
 
     def leaf(self, net):
         source = self.netlist.driver.get(net)
@@ -251,6 +252,72 @@ class Cones:
             self.reads_new[current] = any(self.reads_new[n] for n in inputs.values())
             stack.pop()
         return self.values[net]
+
+    def support(self, net, cap):
+        """Leaves of the cone of a net, or None when there are more than cap"""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                self.supports[current] = frozenset() if leaf == ("undriven",) else frozenset([leaf])
+                stack.pop()
+                continue
+            _, name, _ = self.netlist.driver[current]
+            cell, connections = self.netlist.cells[name]
+            inputs = [n for p, n in connections.items() if self.directions[cell][p] == "input"]
+            pending = [n for n in inputs if n not in self.supports]
+            if pending:
+                stack.extend(pending)
+                continue
+            leaves = set()
+            for other in inputs:
+                if self.supports[other] is None:
+                    leaves = None
+                    break
+                leaves |= self.supports[other]
+                if len(leaves) > cap:
+                    leaves = None
+                    break
+            self.supports[current] = None if leaves is None else frozenset(leaves)
+            stack.pop()
+        return self.supports[net]
+
+    def exact(self, net, order):
+        """Truth table of a net over every value of the leaves in order"""
+        width = 1 << len(order)
+        mask = (1 << width) - 1
+        words = {}
+        for index, leaf in enumerate(order):
+            block = 1 << index
+            pattern = ((1 << block) - 1) << block
+            words[leaf] = (pattern * (mask // ((1 << (2 * block)) - 1))) & mask if 2 * block <= width else pattern & mask
+        values = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                values[current] = 0 if leaf == ("undriven",) else words[leaf]
+                stack.pop()
+                continue
+            _, name, pin = self.netlist.driver[current]
+            cell, connections = self.netlist.cells[name]
+            inputs = {p: n for p, n in connections.items() if self.directions[cell][p] == "input"}
+            pending = [n for n in inputs.values() if n not in values]
+            if pending:
+                stack.extend(pending)
+                continue
+            local = {p: values[n] for p, n in inputs.items()}
+            values[current] = eval(self.function(cell, pin), {}, {"v": local, "M": mask})
+            stack.pop()
+        return values[net]
 
     def gates(self, nets, reuse):
         """Combinational cells in the cones of the nets, down to nets that
@@ -336,9 +403,13 @@ def main():
         if point[0] == "pin" and point[1] not in new_boundary and point[2] in ("CLK",):
             sys.exit(f"eco_cones: the clock of {point[1]} changed")
 
-    # A net of the patched cones whose value equals that of a net of the
-    # frozen netlist, driven by a cell of the same name, is taken from the
-    # start database, so only the logic that differs is copied
+    # A net of the patched cones is taken from the start database, so that
+    # only the logic that differs is copied, when a net of the frozen
+    # netlist that the routed netlist still has, with the same driver,
+    # reads the same leaves (at most reuse_leaves of them) and has the same
+    # truth table over all their values. Equal random words only pick the
+    # candidates; the truth tables prove them.
+    reuse_leaves = 20
     routed_drivers = read_drivers(args.routed, directions)
     frozen_words = {}
     for net, source in frozen.driver.items():
@@ -346,12 +417,30 @@ def main():
             continue
         if routed_drivers.get(net) != source[1]:
             continue
-        frozen_words.setdefault(frozen_cones.value(net), net)
+        frozen_words.setdefault(frozen_cones.value(net), []).append(net)
+
+    reused = {}
 
     def reuse(net):
+        if net in reused:
+            return reused[net]
+        reused[net] = None
         if patched_cones.reads_new.get(net, True):
             return None
-        return frozen_words.get(patched_cones.value(net))
+        leaves = patched_cones.support(net, reuse_leaves)
+        if not leaves:
+            return None
+        order = sorted(leaves)
+        table = None
+        for candidate in frozen_words.get(patched_cones.value(net), []):
+            if frozen_cones.support(candidate, reuse_leaves) != leaves:
+                continue
+            if table is None:
+                table = patched_cones.exact(net, order)
+            if frozen_cones.exact(candidate, order) == table:
+                reused[net] = candidate
+                break
+        return reused[net]
 
     cone_nets = {patched_points[p] for p in changed if not (p[0] == "pin" and p[2] == "CLK")}
     for net in cone_nets:
