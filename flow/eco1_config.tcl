@@ -23,3 +23,12 @@ set eco_patch_file $eco_dir/patch.tcl
 # names, which the equivalence check matches
 set eco_prefix      eco1_
 set eco_fill_prefix ECO1_FILL_
+
+# ==================================================================
+# Route
+# ==================================================================
+
+# Passes of the touched-net route before the fallback to every wire. On
+# the ECO of run E1 it reached 272 markers after 11 passes and fell no
+# further.
+set eco_touched_end_iteration 12

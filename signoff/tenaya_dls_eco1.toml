@@ -94,6 +94,15 @@ figure = "cells_moved"
 max    = 0
 
 # ==================================================================
+# Netlist structure
+# ==================================================================
+
+[[allow]]
+what   = "latch"
+names  = ["eco1_scan_lockup_*"]
+reason = "lockup latches that the ECO puts where a group of new flops enters a chain of another clock branch and where it leaves it"
+
+# ==================================================================
 # Constant outputs
 # ==================================================================
 

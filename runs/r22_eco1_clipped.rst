@@ -1,0 +1,102 @@
+.. ------------------------------------------------------------------
+.. r22_eco1_clipped.rst
+.. Clipped-count ECO on the routed release database
+.. ------------------------------------------------------------------
+
+==========================================================
+Run E1: the clipped-count ECO on the routed database of C5
+==========================================================
+
+Release 1.1 adds the ``CLIPPED`` register as an ECO on the final database
+of run C5 (specification 10). ``make eco-source`` applied
+``eco/clipped_rtl.patch`` and ``eco/clipped_bench.patch`` to a copy of the
+sources, the frozen synthesis script synthesized the patched RTL, and
+``flow/eco1_patch.tcl`` and ``flow/eco1_route.tcl`` changed a copy of
+C5's ``final.odb``, ``final.v``, ``final.spef`` and chain file in a build
+folder of their own. The frozen finish stage then wrote the final files
+into ``build/eco1/route``.
+
+1 Patch
+=======
+
+The cone values of ``scripts/eco_cones.py`` marked 116 endpoints: the
+pins of the 48 new flops and the D pins of 18 bits of the AHB read data
+register, with the two outputs ``ahb_hrdata`` [15:14]. A first comparison
+of the two netlists by structure marked 6,685 endpoints, since ABC maps
+the flat netlist anew.
+
+.. code-block:: text
+
+    eco_cones: 48 new flip-flops, 116 changed endpoints, 787 cells to copy, 425 start nets reused
+    eco1_patch: 48 flops and 789 gates added, 18 start pins rewired, 223 cells removed
+    eco1_patch: 12 lockup latches added
+    eco1_patch: after the patch setup 1.0 ps at SS, hold -27.7 ps at FF, 0 slew and 0 capacitance misses
+    eco1_patch: after repair setup 5.6 ps at SS, hold 2.4 ps at FF, 0 slew and 0 capacitance misses
+    eco1_patch: 129111 fill cells as before, 1438 start fill cells gone
+    eco1_patch: 872 cells added, 223 removed, 1513 nets to route
+
+The first patch took a frozen net in place of a patched one whenever
+their random words were equal, and copied 510 cells. A review found
+nets whose words were near constant, such as an address decode ANDed
+with other conditions, matched to unrelated nets: with ``stat_en`` and
+``fs_en`` low, a STATUS read of that layout returned bits [2:1] as 1
+(review row R4-3). The patch now reuses a net only when its truth table
+over the same leaves, at most 20 of them, is equal, and copies 787
+cells. That first patch was routed (section 2) but not finished.
+
+Repair saw setup +1.0 ps and hold -27.7 ps at FF on the frozen SPEF, with
+the new nets unextracted. It added 13 fanout buffers where start nets
+took new loads, 11 hold buffers on new scan links, and resized 8 start
+cells on the reset gate of the read data outputs, which took the loads
+of ``ahb_hrdata`` [15:14]. Of the 16 chains, chains 2 to 10 took the 26
+engine flops between engine flops and chains 0 and 1 took regs flops
+between regs flops, without a lockup latch. Chains 10 to 15 hold no
+``clk_regs`` flop, so their 18 regs flops went in with a lockup latch at
+each end of the group, 12 in all, with scan links up to 155 um. The
+chains are now 8 of 704 and 8 of 705 flops.
+
+2 Route
+=======
+
+E-C3's touched-net route grew to 917,916 markers in its first pass
+(``runs/r15_eco_on_c3.rst``). Its log shows the cause: track assignment
+laid 403,602 vertical and 283,435 horizontal wires, that is, wires for
+every net, not for the 42 touched ones. The database keeps the global
+route's guides of every net, and the router takes every net with guides
+as one to route, over the wires that it keeps. A trial on C5's final
+database with the wires of 40 small nets removed (run X-C5) shows it:
+
+=======================================  ==============  ==============
+Figure                                   guides kept     guides cleared
+=======================================  ==============  ==============
+Nets with guides                         94,119          40
+Track assignment, vertical wires         403,602 (E-C3)  200
+Markers after the first pass             917,916 (E-C3)  127
+Markers after passes 2 to 4              stopped         80, 80, 80
+Time of a pass over the die (8 threads)  n/a             19 min
+=======================================  ==============  ==============
+
+``flow/eco1_route.tcl`` therefore clears the guides of every net that
+keeps its wires. The first three passes route only the nets without
+wires, and from the fourth the router rips up and reroutes any net at a
+marker. The 80 markers of X-C5 (26 metal spacing on M1, 54 on M2) did
+not fall in three passes although no cell had changed. Their places
+were not written: the router writes its marker report only at its end,
+and the trial was stopped.
+
+The touched-net route of the patch fell from 4,551 markers to 272 in 11
+passes, 14 threads, and then by a few a pass:
+
+.. code-block:: text
+
+    markers after each pass: 4551 852 691 441 348 301 294 276 276 274 272 265
+    Viol/Layer          M1     M2     V2     M3     V3
+    Metal Spacing       26     56      0      0      0
+    Short                0    148      1      4      0
+
+The 26 metal spacing markers on M1 are those of X-C5. It was stopped
+after the twelfth pass, and its marker report was not written. The route
+of the first patch had fallen the same way (4,560, 769, 576, 352, 296).
+The stage now stops the touched-net route after 12 passes, writes its
+markers, and then routes every wire again on its guides, which is what
+run E1 used.
