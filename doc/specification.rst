@@ -723,8 +723,10 @@ The cones of the changed endpoints are copied from the patched netlist,
 down to the flops by name. A net of a copied cone is taken from the
 layout instead when a net of the frozen netlist, which the routed netlist
 still has with the same driver, reads the same flops and ports, at most
-20 of them, and has the same truth table over all their values. Equal
-random words only pick the candidates. A first version took equal words
+20 of them, and has the same truth table over all their values, unless
+the routed netlist gives that net more than eight loads or a buffer, so
+that no long path of the release takes new loads. Equal random words
+only pick the candidates. A first version took equal words
 as proof. Near-constant words, such as an address decode ANDed with
 other conditions, then matched unrelated nets, and a review showed a
 STATUS read that the copied logic got wrong.
@@ -750,16 +752,20 @@ so that the 16 lengths still differ by one flop at most. Each chain takes
 first the flops of a clock key that it already holds, at the link between
 two flops of that key nearest to them. Where a chain has no such key, the
 flops go in at its nearest link with a lockup latch on the source flop's
-clock at each change of key, as scan insertion does. The chain file is
-written anew.
+clock at each change of key, as scan insertion does. A new flop takes
+the scan enable of the nearest start scan flop, since its chain
+neighbour can lie 150 um away. The chain file is written anew.
 
 10.3 Repair and route
 ---------------------
 
 Repair works on the extracted parasitics of the frozen run, and new nets
-carry none until they are routed. The nets between start cells are held
-with ``dont_touch``, so repair can only buffer or resize on nets that
-reach a new cell: a start cell whose net takes new loads may be resized.
+carry none until they are routed, so ``repair_design`` also buffers every
+new net longer than 50 um. Placement estimates of every net instead read
+setup 148 ps worse than the extraction and would have repaired start
+paths that meet timing. The nets between start cells are held with
+``dont_touch``, so repair can only buffer or resize on nets that reach a
+new cell.
 Fill goes back in as in the frozen flow, and every fill cell that stands
 where a start fill cell of the same master stood takes back its name.
 Every net whose pins changed or moved loses its wires.
@@ -770,8 +776,10 @@ guides, over the wires that routed nets keep. That was the cause of the
 917,916 markers of the ECO stage's touched-net route in run E-C3 (track
 assignment of 403,602 vertical wires for 42 touched nets). In
 ``flow/eco1_route.tcl`` only the nets without wires keep their guides.
-The frozen finish stage then writes the final database, netlist, GDS and
-SPEF into ``build/eco1/route``.
+That route fell to 265 markers in 12 passes and no further, so it stops
+there and every wire is routed again on its guides. The frozen finish
+stage then writes the final database, netlist, GDS and SPEF into
+``build/eco1/route``.
 
 10.4 Sign-off configuration and goals
 -------------------------------------
@@ -792,12 +800,19 @@ from the two syntheses of the patched and the frozen RTL:
 =================  =====  =====================================================
 Figure             Bound  Derivation
 =================  =====  =====================================================
-``cells_added``    650    48 flops and 510 copied cells, 2 output buffers, at
+``cells_added``    1050   48 flops and 866 copied cells, 2 output buffers, at
                           most 2 lockup latches for each of 16 chains, and
-                          repair buffers up to a tenth of the patch (56)
+                          repair buffers up to a tenth of the patch (92)
 ``cells_removed``  300    the 269 cells of the frozen netlist that fed only the
                           changed endpoints, the 2 tie cells of
                           ``ahb_hrdata`` [15:14], and the flow's buffers
                           among them
 ``cells_moved``    0      start cells are locked in every legalization
+``nets_rerouted``  1800   the nets of the new cells and of the rewired start
+                          pins, with the clock leaves and scan links that take
+                          new pins: 1,625 in run E2
 =================  =====  =====================================================
+
+The touched-net route did not close (``runs/r22_eco1_clipped.rst``), so
+the ECO routes every wire again on its guides, and ``nets_rerouted`` of
+the ECO's run stands in ``signoff/pending`` with its figure.

@@ -25,6 +25,15 @@ set eco_prefix      eco1_
 set eco_fill_prefix ECO1_FILL_
 
 # ==================================================================
+# Repair
+# ==================================================================
+
+# New nets carry no parasitics before they are routed, so repair buffers
+# them by length. A lockup latch drove 155 um of scan link at 536 ps of
+# slew in run E1.
+set eco_wire_length 50
+
+# ==================================================================
 # Route
 # ==================================================================
 

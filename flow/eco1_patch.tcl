@@ -52,7 +52,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The start nets keep the parasitics extracted by the finish stage, read
 # before the constraints and again after them as finish.tcl does. New
-# nets carry none until they are routed, so repair sees their pins alone.
+# nets carry none until they are routed, so repair buffers them by length.
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $route_dir/final.spef
 }
@@ -663,6 +663,31 @@ proc new_lockup {name source} {
   return $latch
 }
 
+# The scan enable of a new flop is that of the nearest start scan flop,
+# since a chain neighbour can lie 150 um away
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_insts [$inst getName]] && [string match {SDF*} [cell_base $inst]]} {
+    lappend scan_flops [list {*}[inst_center $inst] [[$inst findITerm SE] getNet]]
+  }
+}
+
+proc nearest_scan_enable {flop} {
+  global scan_flops
+  lassign [inst_center $flop] x y
+  set best ""
+  set best_distance 0
+  foreach entry $scan_flops {
+    lassign $entry flop_x flop_y net
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set lockup_count 0
 set scan_nets {}
 foreach group $groups {
@@ -718,7 +743,7 @@ foreach group $groups {
       reconnect $input_b $net
     } else {
       [$flop findITerm SI] connect $net
-      [$flop findITerm SE] connect [[$flop_a findITerm SE] getNet]
+      [$flop findITerm SE] connect [nearest_scan_enable $flop]
       set net [scan_output $flop]
       lappend inserted [list flop [$flop getName] $key]
     }
@@ -792,7 +817,8 @@ foreach net [$block getNets] {
   }
 }
 
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
+  -max_wire_length $eco_wire_length
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -100,3 +100,33 @@ of the first patch had fallen the same way (4,560, 769, 576, 352, 296).
 The stage now stops the touched-net route after 12 passes, writes its
 markers, and then routes every wire again on its guides, which is what
 run E1 used.
+
+3 Run E1 and its faults
+=======================
+
+Run E1 routed every wire again on its guides, 14 threads, clean after
+47 min (18,101 markers after the first pass, 1,925 after the second, 0
+after the ninth). The frozen finish stage then read it:
+
+.. code-block:: text
+
+    finish: setup wns -28.0 ps tns -314 ps at SS, hold wns 7.3 ps at FF, extracted
+    finish: 125 load pins over 288 ps at SS, 4 of 1066 port nets over 100 um, listed in slew_nets.rpt
+
+against C5's setup +19.2 ps, hold +6.2 ps and 4 load pins over 288 ps.
+E1 had three faults, each from the patch stage:
+
+- The read data outputs missed setup by up to 28 ps. The patch had
+  taken the reset gate of the read data (``_073470_``, behind a tree of
+  fanout buffers in the layout) for the new bits 15 and 14, and repair
+  then resized the gate's buffers. Nets that the routed netlist gives
+  more than eight loads, or a buffer, are no longer reused.
+- The lockup latches drove scan links of up to 155 um, at up to 536 ps
+  of slew against the 320 ps limit, and the new flops took their scan
+  enable from their chain neighbour, up to 150 um away (388 ps). Repair
+  had not seen either, because it read the frozen run's SPEF and the new
+  nets carried no parasitics. Repair now reads placement estimates of
+  every net, and a new flop takes the scan enable of the nearest start
+  scan flop.
+- Start nets that took new loads far away (``_036685_``, 372 ps) were
+  not buffered, for the same reason.

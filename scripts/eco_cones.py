@@ -145,12 +145,13 @@ class Netlist:
 
 
 def read_drivers(path, directions):
-    """Net and driving instance of each output pin of a netlist whose
-    cells may be of any threshold flavour"""
+    """Driving instance of each net of a netlist whose cells may be of any
+    threshold flavour, and its loads, with whether a buffer is among them"""
     by_base = {}
     for cell, pins in directions.items():
         by_base.setdefault(base_name(cell), pins)
     drivers = {}
+    loads = {}
     with open(path) as stream:
         text = stream.read()
     instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
@@ -163,9 +164,15 @@ def read_drivers(path, directions):
             continue
         for pin, net in connection.findall(pins):
             net = net.strip()
-            if directions_of.get(pin) == "output" and not net.startswith("{"):
-                drivers[net.lstrip("\\").strip()] = name.lstrip("\\")
-    return drivers
+            if net.startswith("{"):
+                continue
+            net = net.lstrip("\\").strip()
+            if directions_of.get(pin) == "output":
+                drivers[net] = name.lstrip("\\")
+            else:
+                count, buffered = loads.get(net, (0, False))
+                loads[net] = (count + 1, buffered or base_name(cell).startswith("BUF"))
+    return drivers, loads
 
 
 # ==================================================================
@@ -409,13 +416,20 @@ def main():
     # reads the same leaves (at most reuse_leaves of them) and has the same
     # truth table over all their values. Equal random words only pick the
     # candidates; the truth tables prove them.
+    # A net that the routed netlist gives more than reuse_loads loads, or a
+    # buffer tree, is not taken: its paths are long already, and in run E1
+    # two new loads on the read data's reset gate cost its outputs 47 ps.
     reuse_leaves = 20
-    routed_drivers = read_drivers(args.routed, directions)
+    reuse_loads = 8
+    routed_drivers, routed_loads = read_drivers(args.routed, directions)
     frozen_words = {}
     for net, source in frozen.driver.items():
         if source[0] != "cell" or is_boundary(frozen.cells[source[1]][0]):
             continue
         if routed_drivers.get(net) != source[1]:
+            continue
+        count, buffered = routed_loads.get(net, (0, False))
+        if count > reuse_loads or buffered:
             continue
         frozen_words.setdefault(frozen_cones.value(net), []).append(net)
 

@@ -22,14 +22,11 @@ gds   = "$build/eco1/route/final.gds"
 # ==================================================================
 
 # The start is the final database of the frozen build. The ECO moves no
-# start cell. The removed cells are those of run E1 (make eco1 writes them
+# start cell. The removed cells are those of run E2 (make eco1 writes them
 # to build/eco1/removed_cells.txt): the old read multiplexer cones of
 # rdata_q[13:0] and [19:16], their hold buffers, and the two tie cells of
-# ahb_hrdata[15:14]. Eight start cells are resized, which the kept items
-# allow (the figure cells_resized): the reset gate of the read data
-# outputs, which took the loads of ahb_hrdata[15:14], and its buffers. The added
-# clock sinks are the 48 new flops and the lockup latches of the chains
-# that take flops of another clock.
+# ahb_hrdata[15:14]. The added clock sinks are the 48 new flops and the
+# lockup latches of the chains that take flops of another clock.
 [frozen]
 start  = "$build/route/final.odb"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -72,8 +69,8 @@ except = ["u_eng.clip_count*", "u_eng.g_correct*.u_correct.clip*",
           "_141630_", "_141533_", "_141542_", "_141510_", "_141513_", "_141649_",
           "_141594_", "_141617_", "_141590_", "_141623_", "_141596_", "_141532_",
           "_141535_", "_141536_", "_141538_", "_141541_", "_141506_", "_141507_",
-          "_141508_", "_141509_", "_141512_", "_141648_", "_141422_", "_141540_",
-          "_141420_"]
+          "_141508_", "_141509_", "_141512_", "_141648_", "_141391_", "_141540_",
+          "_141420_", "_141390_"]
 reason = "the clipped-count ECO replaces the cones of the read data register's changed bits, whose old cells drive nothing afterwards, and clocks its new flops and lockup latches from existing leaves of the clock trees (specification 10)"
 
 # ==================================================================
@@ -83,7 +80,7 @@ reason = "the clipped-count ECO replaces the cones of the read data register's c
 # Bounds from the size of the patch (specification 10.4)
 [[goal]]
 figure = "cells_added"
-max    = 960
+max    = 1050
 
 [[goal]]
 figure = "cells_removed"
@@ -92,6 +89,10 @@ max    = 300
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1800
 
 # ==================================================================
 # Netlist structure
