@@ -285,7 +285,7 @@ test or run that covers it. Bench runs are named by their plusargs
      - A net is reused only when it reads the same flops and ports, at
        most 20, and has the same truth table over all their values
        (specification 10.1).
-     - ``signoff`` equiv and rtl on run S-E1
+     - ``signoff`` equiv and rtl on run S-E2
    * - R4-4
      - ``make eco-patch`` called ``scripts/eco_cones.py`` without the
        routed netlist that it needs, so ``make eco1`` stopped on a clean
@@ -293,23 +293,24 @@ test or run that covers it. Bench runs are named by their plusargs
      - high
      - The rule passes ``--routed`` and depends on the frozen final
        database.
-     - ``make eco-patch`` in run E1
+     - ``make eco-patch`` on the inputs of run E2 gives E2's patch file
+       to the byte
    * - R4-5
      - The ECO's configuration kept placement and clock tree with no
        exceptions, while the ECO removes start cells and adds clock
        sinks, so its frozen check failed by design.
      - medium
-     - ``[frozen] except`` lists the 223 removed cells and the 60 added
+     - ``[frozen] except`` lists the 224 removed cells and the 60 added
        sinks, with their reason.
-     - ``signoff`` frozen on run S-E1
+     - ``signoff`` frozen on run S-E2
    * - R4-6
      - The specification estimated the ECO at about 310 cells, from the
        cones that feed only new or changed registers, while it copies
-       whole cones: 872 cells were added.
+       whole cones: 982 cells were added in run E2.
      - low
      - The goals on ``cells_added``, ``cells_removed`` and
        ``cells_moved`` are derived from the patch (specification 10.4).
-     - ``signoff`` goals on run S-E1
+     - ``signoff`` goals on run S-E2
    * - R4-7
      - The register unit bench ``tb/unit/regs_tb.sv`` reports an unknown
        response at cycle 3 under Icarus 13, on release 1.0 and 1.1 alike.

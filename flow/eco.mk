@@ -75,13 +75,22 @@ $(ECO_ROUTE_DIR)/eco1_patched.odb: $(ROUTE_DIR)/final.odb $(ECO_DIR)/patch.tcl f
 
 # The touched nets first, and every wire again on its guides when that
 # route leaves markers
-$(ECO_ROUTE_DIR)/eco.odb: $(ECO_ROUTE_DIR)/eco1_patched.odb flow/eco1_route.tcl flow/config.tcl flow/eco1_config.tcl
+$(ECO_ROUTE_DIR)/eco_routed.odb: $(ECO_ROUTE_DIR)/eco1_patched.odb flow/eco1_route.tcl flow/config.tcl \
+                                 flow/eco1_config.tcl
 	@rm -f $@ $(ECO_ROUTE_DIR)/eco1_route_*.log
 	ECO_WIRES=touched $(ECO_RUN) flow/eco1_route.tcl > $(ECO_ROUTE_DIR)/eco1_route_touched.log 2>&1 \
 	  || (grep -E "^eco1_route: " $(ECO_ROUTE_DIR)/eco1_route_touched.log; \
 	      ECO_WIRES=all $(ECO_RUN) flow/eco1_route.tcl > $(ECO_ROUTE_DIR)/eco1_route_all.log 2>&1) \
 	  || (tail -20 $(ECO_ROUTE_DIR)/eco1_route_all.log; exit 1)
 	@grep -hE "^eco1_route: " $(ECO_ROUTE_DIR)/eco1_route_*.log
+
+# Threshold swaps for setup on the extracted routed database
+$(ECO_ROUTE_DIR)/eco.odb: $(ECO_ROUTE_DIR)/eco_routed.odb flow/eco1_timing.tcl flow/config.tcl \
+                          flow/eco1_config.tcl $(ROUTE_SDC)
+	@rm -f $@
+	$(ECO_RUN) flow/eco1_timing.tcl > $(ECO_ROUTE_DIR)/eco1_timing.log 2>&1 \
+	  || (tail -20 $(ECO_ROUTE_DIR)/eco1_timing.log; exit 1)
+	@grep -E "^eco1_timing: " $(ECO_ROUTE_DIR)/eco1_timing.log
 
 # The frozen finish stage, on the ECO's folder
 $(ECO_ROUTE_DIR)/final.odb: $(ECO_ROUTE_DIR)/eco.odb flow/finish.tcl flow/config.tcl

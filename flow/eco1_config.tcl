@@ -33,6 +33,11 @@ set eco_fill_prefix ECO1_FILL_
 # slew in run E1.
 set eco_wire_length 50
 
+# Threshold swaps after the route: the setup margin at SS, in ps, and
+# the most rounds
+set eco_vt_margin 10
+set eco_vt_rounds 6
+
 # ==================================================================
 # Route
 # ==================================================================

@@ -67,6 +67,6 @@ if {$violations > 0} {
   write_db $eco_route_dir/eco1_failed.odb
   error "eco1_route: $violations violations left, eco1_failed.odb kept for a look"
 }
-write_db $eco_route_dir/eco.odb
+write_db $eco_route_dir/eco_routed.odb
 
 puts "eco1_route: runtime [expr {[clock seconds] - $start_time}] s"

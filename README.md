@@ -6,28 +6,37 @@ It takes 3840x2160 HDR frames at up to 120 Hz, derives a 960x540 rear
 and divides each front pixel by the upsampled blur of the rear drive, so
 that the colour front panel and the monochrome rear panel together show the
 frame. It is one flat block, `tenaya_dls`, in ASAP7 at 1.1 GHz, with ten
-SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP.
+SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP. Release 1.1 adds
+the read-only register `CLIPPED`, the number of rear points that clipped
+in the last correcting pass of a run, made as an ECO on the routed
+database of release 1.0.
 
 ![Floorplan of run C5: the ten SRAM macros (u_ls line stores, u_ds delay stores, u_bs blur rows, u_ss statistics row), standard cells coloured by unit, and the notch](runs/layout.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit b75317b. Run C5 built it with one `make signoff`
-from a fresh clone into an empty build folder, and the sign-off run at
-its end, S-C5, gives **SIGNOFF PASS** with all 28 applicable groups
-passing in every mode at SS, TT and FF, with nothing pending. The
-project's own checks in the same make passed as well: four-state reset,
-floorplan and SLVT checks, and the scan shift and BIST simulations on
-the final netlist. On the same build, `signoff run
-signoff/tenaya_dls.toml --release` (run R-C5) passes. The stand-alone
-constraints, the clock reports and the read-back of the views were added
-to `make views` after that commit, and were written from C5's final
-database by `make views` of a later commit (run V-C5). The runs are
-recorded in `runs/r19_c5_release.rst`. Run V-C5b wrote the views of C5
-again with timing models bounded by flat timing
-(`runs/r21_bounded_models.rst`). The block is signed off against
-the limits of the specification. The points that no check covers are
-listed under "Not checked".
+**Release 1.1** is commit @@COMMIT@@. It is release 1.0's database with
+the `CLIPPED` ECO (specification 3.6 and 10, interface 3.5): the patches
+in `eco/` change a copy of the RTL, model and bench, the frozen
+synthesis script synthesizes the copy, and `make eco1` copies the
+changed cones into C5's final database, clocks and stitches the new
+flops, repairs, routes and finishes it. Run E2 made it, starting from
+copies of C5's final files, and its sign-off run S-E2 gives
+**@@S_E2_VERDICT@@** under `signoff/tenaya_dls_eco1.toml`.
+@@S_E2_SENTENCE@@ The project's own checks pass on its final netlist
+(run E2). The touched-net route did not close, so the ECO routed every
+wire again on its guides, which the goal on `nets_rerouted` counts
+against it. Release 1.1 is therefore not signed off
+(`runs/r22_eco1_clipped.rst`, "What is closed and what is open").
+
+**Release 1.0** is commit b75317b. Run C5 built it with one `make
+signoff` from a fresh clone into an empty build folder, and S-C5 gives
+**SIGNOFF PASS** with all 28 applicable groups passing. `signoff run
+--release` passes on the same build (R-C5). The scan-mode constraints
+were corrected since (clk and tck timed as one pair in shift and
+capture, run H-C5, `runs/r20_scan_hold.rst`), and the timing models were
+bounded by flat timing (run V-C5b, `runs/r21_bounded_models.rst`). The
+runs are recorded in `runs/r19_c5_release.rst`.
 
 ## Targets and results
 
