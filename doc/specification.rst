@@ -777,9 +777,13 @@ guides, over the wires that routed nets keep. That was the cause of the
 assignment of 403,602 vertical wires for 42 touched nets). In
 ``flow/eco1_route.tcl`` only the nets without wires keep their guides.
 That route fell to 265 markers in 12 passes and no further, so it stops
-there and every wire is routed again on its guides. The frozen finish
-stage then writes the final database, netlist, GDS and SPEF into
-``build/eco1/route``.
+there and every wire is routed again on its guides. That route moves the
+paths of the read data outputs by tens of ps, so ``flow/eco1_timing.tcl``
+then extracts the routed database and swaps the LVT and RVT cells of the
+data paths within 10 ps of setup at SS to SLVT cells of the same size,
+which keep the footprint and pins and need no new wire. The clock trees
+are left as they are. The frozen finish stage then writes the final
+database, netlist, GDS and SPEF into ``build/eco1/route``.
 
 10.4 Sign-off configuration and goals
 -------------------------------------

@@ -130,3 +130,47 @@ E1 had three faults, each from the patch stage:
   scan flop.
 - Start nets that took new loads far away (``_036685_``, 372 ps) were
   not buffered, for the same reason.
+
+4 Run E2
+========
+
+Run E2 made the patch again with those changes, at commit f3b5844, and
+the threshold stage at commit 3a65938:
+
+.. code-block:: text
+
+    eco_cones: 48 new flip-flops, 116 changed endpoints, 866 cells to copy, 398 start nets reused
+    eco1_patch: 48 flops and 868 gates added, 18 start pins rewired, 224 cells removed
+    eco1_patch: after the patch setup 19.2 ps at SS, hold -28.3 ps at FF, 0 slew and 0 capacitance misses
+    [INFO RSZ-0037] Found 20 long wires.
+    [INFO RSZ-0038] Inserted 46 buffers in 29 nets.
+    eco1_patch: after repair setup 19.2 ps at SS, hold 2.2 ps at FF, 0 slew and 0 capacitance misses
+    eco1_patch: 982 cells added, 224 removed, 1625 nets to route
+
+The patch left the frozen paths as they were (setup +19.2 ps, that of
+C5), and no start cell was resized. E2 went straight to the route of
+every wire, since E1 had shown the touched-net route stalling. Its first
+route was stopped by the out-of-memory handler 13 minutes in, with the
+release run R-C5b and a trial of CI beside it, and the second, alone on
+14 threads, was clean after 40 min (17,759 markers after the first
+pass, 1,969 after the second, 0 after the eighth).
+
+The route moved the read data outputs' paths again. ``flow/eco1_timing.tcl``
+extracts the routed database and swaps LVT and RVT cells on the data
+paths within 10 ps of setup at SS to the SLVT cell of the same size,
+which has the same footprint and pins and needs no new wire. A first
+version also swapped the clock tree's buffers on those paths, and now
+the buffers, inverters and clock gates between a clock root and a
+clock pin are left out.
+
+.. code-block:: text
+
+    eco1_timing: routed setup -89.6 ps at SS, hold 5.8 ps at FF
+    eco1_timing: after round 1, 109 swaps setup -21.1 ps at SS, hold 5.8 ps at FF
+    eco1_timing: after round 2, 0 swaps setup -21.1 ps at SS, hold 5.8 ps at FF
+
+The two paths left are the ECO's own: ``ahb_hrdata`` [15] and [14],
+-21.1 and -18.4 ps, from the reset copy through the copied reset gate
+(OR2, AND2 and two synthesis buffers), the new NOR2, two length
+repeaters, the new output buffer and a third repeater. Every cell on
+them is SLVT now.

@@ -15,19 +15,16 @@ database of release 1.0.
 
 ## Releases
 
-**Release 1.1** is commit @@COMMIT@@. It is release 1.0's database with
-the `CLIPPED` ECO (specification 3.6 and 10, interface 3.5): the patches
-in `eco/` change a copy of the RTL, model and bench, the frozen
-synthesis script synthesizes the copy, and `make eco1` copies the
-changed cones into C5's final database, clocks and stitches the new
-flops, repairs, routes and finishes it. Run E2 made it, starting from
-copies of C5's final files, and its sign-off run S-E2 gives
-**@@S_E2_VERDICT@@** under `signoff/tenaya_dls_eco1.toml`.
-@@S_E2_SENTENCE@@ The project's own checks pass on its final netlist
-(run E2). The touched-net route did not close, so the ECO routed every
-wire again on its guides, which the goal on `nets_rerouted` counts
-against it. Release 1.1 is therefore not signed off
-(`runs/r22_eco1_clipped.rst`, "What is closed and what is open").
+**Release 1.1** is commit @@COMMIT@@, and it is not signed off. It is
+release 1.0's database with the `CLIPPED` ECO (specification 3.6 and 10,
+interface 3.5): the patches in `eco/` change a copy of the RTL, model
+and bench, the frozen synthesis script synthesizes the copy, and `make
+eco1` copies the changed cones into C5's final database, clocks and
+stitches the new flops, repairs, routes and finishes it. Run E2 made it
+from copies of C5's final files, and its sign-off run S-E2 under
+`signoff/tenaya_dls_eco1.toml` gives **@@S_E2_VERDICT@@** with the
+misses listed in `signoff/pending`: @@S_E2_MISSES@@. The runs are
+recorded in `runs/r22_eco1_clipped.rst`.
 
 **Release 1.0** is commit b75317b. Run C5 built it with one `make
 signoff` from a fresh clone into an empty build folder, and S-C5 gives
@@ -92,25 +89,46 @@ table (`doc/`), the bit-exact reference model, the RTL, the testbench
 (eleven runs) with coverage and mutants in CI, the mode constraints and
 their stand-alone versions, synthesis, floorplan, power grid on a 50 um
 bump checkerboard, scan insertion, placement, clock trees, routing on
-M2 to M7, the ECO stage, the final netlist, SPEF and GDS, the hand-off
-views with their read-back, and the project's own checks.
+M2 to M7, the final netlist, SPEF and GDS, the hand-off views with
+bounded timing models and their read-back, and the project's own checks,
+all for release 1.0. For release 1.1, the `CLIPPED` RTL, model and bench
+as patches in `eco/`, whose lock, design and bench checks CI runs, the
+review of the change (review rows R4-1 to R4-7), and the ECO stage from
+the two syntheses to a routed, finished database.
 
-Closed in the release work: the comparison of the final netlist with
-the RTL, which failed in S-C4 (`runs/r17_rtl_by_stage.rst`). Taken
-stage by stage, it turned on the last setup repair at global route,
-whose changes keep the function (pin swaps on symmetric gates and
-buffers) but which also removed the wire-length repeaters that
-repair_design had just placed. That repair now keeps every buffer, and
-C5 has no port net over 100 um. The check's own fault on C4's
-netlist was not found.
+Open in release 1.1 (`runs/r22_eco1_clipped.rst`):
 
-Open: the ECO stage's first choice, a route of the touched nets alone,
-grew to 917,916 markers on C3 as it had on C2, so the stage closes only
-by routing every wire again on its guides, which costs a full detailed
-route (`runs/r15_eco_on_c3.rst`). C5 needed no repair, so its
-ECO stage passed the routed database on unchanged. The port-register
-skew keeps 1.1 ps of its 45.5 ps limit. Mutants 29, 30 and 109 survive
-the draw, and `runs/r07_mutants.rst` argues that each changes no output.
+- The touched-net route of the ECO does not close. With the guides of
+  the routed nets cleared it fell from 4,551 markers to 265 in 12 passes
+  and no further: 80 of them lie between the clock tree's wires and the
+  supply rails and appear even when 40 unrelated nets are routed again
+  with no cell changed, and the rest are start nets' wires over the new
+  cells. The ECO therefore routes every wire again on its guides, which
+  the goal on `nets_rerouted` counts against it. A third attempt, also
+  routing the start nets at those markers, was not made.
+- Routing every wire again moved the read data outputs' paths by tens
+  of ps. Threshold swaps on the routed database closed all but the ECO's
+  own outputs `ahb_hrdata` [15:14], which miss setup at SS by about
+  21 ps.
+- The finish stage's GDS check stopped on 9 KLayout warnings ("joining
+  path because of short-edged begin or end segments" on M2) in E2's
+  route, after it had written the final database, netlist and GDS, so
+  E2 has no SPEF of its own and `make eco-views` did not run. The
+  sign-off run extracts its own parasitics.
+- The floorplan check reads 55.06% utilization on the ECO'd database,
+  0.06 points over the 52% +- 3 of the placement target (C5's routed
+  database reads 54.89%).
+- No single clean `make signoff` of one commit has built both releases:
+  E2 started from copies of C5's final files (review row R4-2).
+- The register unit bench `tb/unit/regs_tb.sv` reports an unknown
+  response at cycle 3 under Icarus 13, on both releases (review row
+  R4-7).
+
+Open in release 1.0: the flow's own ECO stage routes the touched nets
+with every net's guides in place, which grew to 917,916 markers on C3,
+so it closes only by routing every wire again (`runs/r15_eco_on_c3.rst`).
+C5 needed no repair. Mutants 29, 30 and 109 survive the draw, and
+`runs/r07_mutants.rst` argues that each changes no output.
 
 ## Not checked
 
@@ -182,7 +200,8 @@ every mode at SS and FF.
 | `constraints/` | one SDC per mode and the merged flow SDC |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and make fragments |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configurations of both releases, locked limits, open items |
+| `eco/` | the RTL, model and bench changes of release 1.1, as patches |
 | `runs/` | run table, run records, layout picture |
 
 ## Tools
@@ -204,9 +223,12 @@ The project needs the installed tools below and downloads nothing.
 `make test` is the test command that CI runs. It checks the model, runs
 the four-state reset simulation, runs `signoff run
 signoff/tenaya_dls.toml --only lock,design,bench,mutants,coverage`,
-synthesizes and places the block, runs the floorplan, supply and SLVT
-checks on the placed database, and runs `signoff run --early` on it. It
-takes about 17 minutes on 8 cores.
+applies the patches of release 1.1 to a copy and runs `signoff run
+signoff/tenaya_dls_eco1.toml --only lock,design,bench` on it
+(`make eco-signoff-function`), synthesizes and places the block, runs
+the floorplan, supply and SLVT checks on the placed database, and runs
+`signoff run --early` on it. It took about 17 minutes on 8 cores before
+the ECO's bench was added, which takes about 5 minutes more.
 
 `make signoff` rebuilds every result from the committed files: synthesis,
 floorplan, power grid, placement, clock tree, global and detailed route,
@@ -218,8 +240,18 @@ the full sign-off run, whose figures go to `runs/signoff.csv`. Run C5
 took 2 hours 4 minutes on 8 cores, with nothing for the ECO stage to
 repair, and the views' read-back added since takes about 10 minutes
 more (run V-C5). Detailed routing needs about 35 GB of memory, so it
-must not share the machine with a sign-off run (run C6 was stopped by
-the out-of-memory handler).
+must not share the machine with a sign-off run (runs C6 and the first
+route of E2 were stopped by the out-of-memory handler).
+
+`make signoff` then makes release 1.1 on that final database: the
+patched copy and its synthesis (`make eco-source`, `make eco-synth`),
+the patch (`make eco-patch`), the ECO stage (`make eco1`: patch, route,
+threshold swaps and the frozen finish stage, into `build/eco1/route`),
+its views (`make eco-views`), the project's checks on its netlist
+(`make eco-checks`) and its own sign-off run. The ECO stage of run E2
+took about 4 minutes for the patch, 40 for the route of every wire, 3
+for the threshold swaps and 5 for finish; with the touched-net route
+tried first it takes about 45 minutes more.
 
 The ECO stage (`make eco`) extracts the routed database and repairs slew,
 capacitance, setup and hold only where one is missed. With nothing to
@@ -234,7 +266,9 @@ vectors), `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make views-readback` (the read-back alone),
 `make scan-sim`, `make bist-sim`, `make layout-image` (the picture above,
 copied to `runs/layout.png`), `make check_floorplan`, `make check-vt`,
-`make four-state`.
+`make four-state`, and for the ECO `make eco-source`, `make eco-synth`,
+`make eco-patch`, `make eco1`, `make eco-views`, `make eco-checks`,
+`make eco-signoff-function`.
 
 `build/` holds every generated file. It may be a link to a cache folder,
 and it is never committed. A stage is rebuilt when a file it reads is
