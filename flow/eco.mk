@@ -84,13 +84,17 @@ $(ECO_ROUTE_DIR)/eco_routed.odb: $(ECO_ROUTE_DIR)/eco1_patched.odb flow/eco1_rou
 	  || (tail -20 $(ECO_ROUTE_DIR)/eco1_route_all.log; exit 1)
 	@grep -hE "^eco1_route: " $(ECO_ROUTE_DIR)/eco1_route_*.log
 
-# Threshold swaps for setup on the extracted routed database
-$(ECO_ROUTE_DIR)/eco.odb: $(ECO_ROUTE_DIR)/eco_routed.odb flow/eco1_timing.tcl flow/config.tcl \
-                          flow/eco1_config.tcl $(ROUTE_SDC)
+# Threshold swaps for setup, found on the extracted routed database and
+# made on the routed one
+$(ECO_ROUTE_DIR)/eco.odb: $(ECO_ROUTE_DIR)/eco_routed.odb flow/eco1_timing.tcl flow/eco1_swap.tcl \
+                          flow/config.tcl flow/eco1_config.tcl $(ROUTE_SDC)
 	@rm -f $@
 	$(ECO_RUN) flow/eco1_timing.tcl > $(ECO_ROUTE_DIR)/eco1_timing.log 2>&1 \
 	  || (tail -20 $(ECO_ROUTE_DIR)/eco1_timing.log; exit 1)
 	@grep -E "^eco1_timing: " $(ECO_ROUTE_DIR)/eco1_timing.log
+	$(ECO_RUN) flow/eco1_swap.tcl > $(ECO_ROUTE_DIR)/eco1_swap.log 2>&1 \
+	  || (tail -20 $(ECO_ROUTE_DIR)/eco1_swap.log; exit 1)
+	@grep -E "^eco1_swap: " $(ECO_ROUTE_DIR)/eco1_swap.log
 
 # The frozen finish stage, on the ECO's folder
 $(ECO_ROUTE_DIR)/final.odb: $(ECO_ROUTE_DIR)/eco.odb flow/finish.tcl flow/config.tcl

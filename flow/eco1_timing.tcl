@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # eco1_timing.tcl
-# Threshold swaps on the routed ECO for setup
+# Threshold swaps for setup, found on the routed ECO
 # ------------------------------------------------------------------
 
 source flow/config.tcl
@@ -137,10 +137,11 @@ for {set round 0} {$round < $eco_vt_rounds && $setup < $eco_vt_margin} {incr rou
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3
 
+# The swaps go to a file, and flow/eco1_swap.tcl makes them on the routed
+# database, since extract_parasitics drops the router's patches from the
+# wires and a database written after it loses them
 set stream [open $eco_dir/vt_swaps.txt w]
 puts $stream [join $swaps "\n"]
 close $stream
-
-write_db $eco_route_dir/eco.odb
-puts "eco1_timing: [llength $swaps] cells swapped to SLVT"
+puts "eco1_timing: [llength $swaps] cells to swap to SLVT"
 puts "eco1_timing: runtime [expr {[clock seconds] - $start_time}] s"

@@ -174,3 +174,54 @@ The two paths left are the ECO's own: ``ahb_hrdata`` [15] and [14],
 (OR2, AND2 and two synthesis buffers), the new NOR2, two length
 repeaters, the new output buffer and a third repeater. Every cell on
 them is SLVT now.
+
+The first finish of E2 stopped at its check of the GDS stream on 9
+KLayout warnings ("joining path because of short-edged begin or end
+segments" on M2), and a sign-off run on that database (S-E2a, stopped
+before its end) failed routing with 19,541 minimum-area markers on M2
+and lvs with 8 M2 wires missing from the GDS. Its note gave the cause:
+
+.. code-block:: text
+
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The threshold stage had written its database after extracting it. It now
+writes only the list of swaps, and ``flow/eco1_swap.tcl`` makes them on
+the routed database, which keeps its patches. The finish stage then
+passed:
+
+.. code-block:: text
+
+    eco1_swap: 109 cells swapped to SLVT
+    finish: build/eco1/route/final.gds streamed without warnings
+    finish: setup wns -21.1 ps tns -40 ps at SS, hold wns 5.8 ps at FF, extracted
+    finish: 7 load pins over 288 ps at SS, 1 of 1066 port nets over 100 um, listed in slew_nets.rpt
+
+In S-E2a, before it was stopped, equiv (6 of 6, the ECO'd netlist proved
+equal to the patched synthesis), frozen (6 of 6), bench, gatesim (22 of
+22), coverage, crossings, power, ir, electrical, clocks, sdc, exceptions
+and constrained had passed, and slack had failed only on the outputs
+``ahb_hrdata`` [15:14] at SS in func and bist.
+
+5 Release run R-C5b
+===================
+
+``signoff run signoff/tenaya_dls.toml --release`` on C5's build, at
+commit f3b5844 with the scan-mode constraints of run H-C5 and the
+configuration split into ``signoff/tenaya_dls.common.toml``, passed 28
+groups and failed rtl:
+
+.. code-block:: text
+
+    FAIL  rtl          3 of 6 items passed, 3801 s
+            fail outputs: 2 of 257 outputs differ from the RTL: ahb_hrdata[28], ahb_hrdata[29]
+            fail registers: 3189 of 11313 registers' next states differ from the RTL: ...
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL tenaya_dls (not signed off): 28 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+S-C5 and R-C5 passed rtl with 7 of 7 items on the same database and RTL
+with the same signoff 1.6d, and equiv passes in R-C5b. The check read
+the same RTL files with the same commands (its read scripts differ only
+in their folders). The run shared the machine with the ECO's sign-off
+run and a trial of CI. The cause was not found, and the item stands in
+``signoff/pending``.

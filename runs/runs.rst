@@ -306,3 +306,43 @@ and end caps.
      - n/a
      - n/a
      - ``r21_bounded_models.rst``
+   * - X-C5
+     - touched-net route trial on C5's final database: wires of 40 nets removed, guides of the others cleared
+     - 92,620
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 80 router markers after 4 passes, stopped
+     - n/a
+     - ``r22_eco1_clipped.rst``
+   * - E1
+     - ECO on C5 (first patch): touched-net route stalled at 265 markers, every wire routed again, finish
+     - 93,269
+     - -28.0 (SS, extracted)
+     - -314
+     - +7.3 (FF)
+     - n/a
+     - 0 router
+     - n/a
+     - ``r22_eco1_clipped.rst``
+   * - E2
+     - ECO on C5: patch, every wire routed again, threshold swaps, finish
+     - 93,378
+     - -21.1 (SS, extracted)
+     - -40
+     - +5.8 (FF)
+     - n/a
+     - 0 router
+     - @@E2_AREA@@
+     - ``r22_eco1_clipped.rst``
+   * - R-C5b
+     - ``signoff run --release`` on C5 with the scan-mode constraints of H-C5: 28 groups pass, rtl fails (3 of 6)
+     - 92,620
+     - +19.2 (sign-off, SS)
+     - 0
+     - +7.0 (FF)
+     - n/a
+     - 0
+     - 12,370
+     - ``r22_eco1_clipped.rst``

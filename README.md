@@ -33,7 +33,11 @@ signoff` from a fresh clone into an empty build folder, and S-C5 gives
 were corrected since (clk and tck timed as one pair in shift and
 capture, run H-C5, `runs/r20_scan_hold.rst`), and the timing models were
 bounded by flat timing (run V-C5b, `runs/r21_bounded_models.rst`). The
-runs are recorded in `runs/r19_c5_release.rst`.
+release run on C5 at this commit's configuration (R-C5b) passes 28
+groups and fails rtl with 3 of 6 items, where S-C5 and R-C5 passed it
+on the same database and RTL; the cause was not found, and the item
+stands in `signoff/pending` (`runs/r22_eco1_clipped.rst`, section 5).
+The runs of release 1.0 are recorded in `runs/r19_c5_release.rst`.
 
 ## Targets and results
 
@@ -110,11 +114,6 @@ Open in release 1.1 (`runs/r22_eco1_clipped.rst`):
   of ps. Threshold swaps on the routed database closed all but the ECO's
   own outputs `ahb_hrdata` [15:14], which miss setup at SS by about
   21 ps.
-- The finish stage's GDS check stopped on 9 KLayout warnings ("joining
-  path because of short-edged begin or end segments" on M2) in E2's
-  route, after it had written the final database, netlist and GDS, so
-  E2 has no SPEF of its own and `make eco-views` did not run. The
-  sign-off run extracts its own parasitics.
 - The floorplan check reads 55.06% utilization on the ECO'd database,
   0.06 points over the 52% +- 3 of the placement target (C5's routed
   database reads 54.89%).
