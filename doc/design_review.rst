@@ -285,7 +285,9 @@ test or run that covers it. Bench runs are named by their plusargs
      - A net is reused only when it reads the same flops and ports, at
        most 20, and has the same truth table over all their values
        (specification 10.1).
-     - ``signoff`` equiv and rtl on run S-E2
+     - ``signoff`` equiv on run S-E2: the ECO'd netlist proved equal to
+       the patched synthesis (rtl fails there as on release 1.0's
+       database, ``signoff/pending``)
    * - R4-4
      - ``make eco-patch`` called ``scripts/eco_cones.py`` without the
        routed netlist that it needs, so ``make eco1`` stopped on a clean

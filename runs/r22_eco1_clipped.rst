@@ -223,5 +223,74 @@ S-C5 and R-C5 passed rtl with 7 of 7 items on the same database and RTL
 with the same signoff 1.6d, and equiv passes in R-C5b. The check read
 the same RTL files with the same commands (its read scripts differ only
 in their folders). The run shared the machine with the ECO's sign-off
-run and a trial of CI. The cause was not found, and the item stands in
-``signoff/pending``.
+run and a trial of CI. The inputs are the same to the byte, so the
+item stands in ``signoff/pending`` as a fault of the command, with
+equiv and gatesim, which pass, standing in.
+
+6 Checks, views and sign-off of E2
+==================================
+
+The project's own checks on E2's final database and netlist: the
+four-state run of the patched RTL passes, the scan shift passes on 16 of
+16 chains (lengths 704 to 705, delays 704 to 706 cycles), the BIST
+simulation on 82 of 82 runs, and the SLVT share is 1.05% of all
+instances, fill counted. The floorplan check passes the macros and pins
+and reads 55.06% utilization without fill, 0.06 points over the 52% +-
+3 of the placement target (C5's routed database reads 54.89%), which
+stands in ``signoff/pending``.
+
+``make eco-views`` (run V-E2) wrote the views of E2 and read them back:
+
+.. code-block:: text
+
+    readback: SS models against flat, 2068 figures, furthest in the parent's favour 0.001 ps (panel_front_data[8] fall clock_to_output_max)
+    readback: TT models against flat, 2068 figures, furthest in the parent's favour 0.002 ps (tap_tdi fall setup)
+    readback: FF models against flat, 2068 figures, furthest in the parent's favour 0.001 ps (dma_rin_data[25] fall setup)
+    func     SS        -21.920     25.986
+    func     FF        173.488      7.120
+
+The sign-off run S-E2 (``signoff run signoff/tenaya_dls_eco1.toml -j 10
+--record``, 30 min) on E2's final database passed 25 groups: lock, placement, size, structure, grid, design, frozen (6 of 6, with the
+224 removed cells and 60 added sinks under ``except``), crossings,
+macros, electrical, parasitics, corners, bench, equiv (the ECO'd netlist
+proved equal to the patched synthesis), coverage, power, gatesim, clocks,
+exceptions, constrained, sdc, ir, routing, drc and mutants. LVS passed
+every item and failed only on the row of the 8 missing wires of S-E2a,
+which the run asked to remove, and which is removed. Setup at SS stays
+open on ``ahb_hrdata`` [15:14], and the goal on ``nets_rerouted`` too:
+
+.. code-block:: text
+
+    OPEN  slack        88 of 90 items passed, 536 s
+            fail output_setup/func/SS: -0.02192 ns (at least 0), u_rst_sync.g_copy[1].reset_copy_reg/QN to ahb_hrdata[15]; 5 of 240 endpoints miss, by 0.04231 ns in all
+    OPEN  goals        9 of 10 items passed, 0 s
+            fail nets_rerouted: 39664 (at most 1800)
+    FAIL  rtl          3 of 6 items passed, 1799 s
+            fail registers: 3199 of 11357 registers' next states differ from the RTL: u_fs.u_front_queue.head_data[0], ...
+    SIGNOFF FAIL tenaya_dls_eco1 (not signed off): 25 passed; failed: rtl, lvs; open: slack, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+rtl fails as it does in R-C5b on C5's database (section 5), with the
+same outputs ``ahb_hrdata`` [28] and [29] and registers that the ECO does
+not touch. Since S-C5 and R-C5 passed it on the same database, RTL and
+read commands, it stands in ``signoff/pending`` as a fault of the
+command, and equiv and gatesim stand in for it. ``--record`` wrote the
+ECO's 17 figures to ``runs/signoff.csv``.
+
+=====================================  ================  =================
+Figure                                 C5 / S-C5         E2 / S-E2
+=====================================  ================  =================
+Cells added, removed, moved            n/a               982, 224, 0
+Cells swapped to SLVT                  n/a               109
+Nets routed again                      n/a               every one
+Setup WNS at SS                        +19.2 ps          -21.9 ps
+Hold WNS at FF                         +7.0 ps           +7.1 ps (V-E2)
+Port registers from the mean arrival   44.4 ps           44.8 ps (V-E2)
+Scan chains                            701 to 702        704 to 705
+Detailed route                         49 min, 8 thr.    40 min, 14 thr.
+=====================================  ================  =================
+
+Not run or open: the touched-net route with the start nets at its
+markers routed as well (the third attempt), the ECO's release run
+(``--release`` cannot pass with the open items), one clean ``make
+signoff`` of one commit through both releases, and the rtl check of
+R-C5b.

@@ -334,7 +334,7 @@ and end caps.
      - +5.8 (FF)
      - n/a
      - 0 router
-     - @@E2_AREA@@
+     - n/a
      - ``r22_eco1_clipped.rst``
    * - R-C5b
      - ``signoff run --release`` on C5 with the scan-mode constraints of H-C5: 28 groups pass, rtl fails (3 of 6)
@@ -345,4 +345,34 @@ and end caps.
      - n/a
      - 0
      - 12,370
+     - ``r22_eco1_clipped.rst``
+   * - V-E2
+     - make eco-views on E2: models within 0.002 ps of flat timing at SS, TT and FF
+     - 93,378
+     - -21.9 (read back, SS)
+     - n/a
+     - +7.1 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``r22_eco1_clipped.rst``
+   * - S-E2a
+     - sign-off of E2 before the swap fix, stopped: routing (19,541 minimum-area markers) and lvs (8 wires missing from the GDS) failed
+     - 93,378
+     - -21.9 (sign-off, SS)
+     - -42
+     - met
+     - n/a
+     - routing failed
+     - n/a
+     - ``r22_eco1_clipped.rst``
+   * - S-E2
+     - sign-off of E2 under ``signoff/tenaya_dls_eco1.toml``: 25 groups pass, slack and goals open, rtl fails as in R-C5b, lvs failed only on a stale pending row
+     - 93,378
+     - -21.9 (sign-off, SS)
+     - -42
+     - +7.1 (FF)
+     - n/a
+     - 0 (drc, routing)
+     - n/a
      - ``r22_eco1_clipped.rst``

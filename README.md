@@ -22,8 +22,12 @@ and bench, the frozen synthesis script synthesizes the copy, and `make
 eco1` copies the changed cones into C5's final database, clocks and
 stitches the new flops, repairs, routes and finishes it. Run E2 made it
 from copies of C5's final files, and its sign-off run S-E2 under
-`signoff/tenaya_dls_eco1.toml` gives **@@S_E2_VERDICT@@** with the
-misses listed in `signoff/pending`: @@S_E2_MISSES@@. The runs are
+`signoff/tenaya_dls_eco1.toml` gives **SIGNOFF FAIL** with 25 groups passing, among
+them equiv, frozen, drc, routing, electrical, clocks, ir and mutants.
+Setup at SS misses on the ECO's own outputs `ahb_hrdata` [15:14] by
+21.9 ps, the goal on `nets_rerouted` is missed, rtl fails as it now does
+on release 1.0's database too, and lvs failed only on a pending row that
+the run asked to remove; each stands in `signoff/pending`. The runs are
 recorded in `runs/r22_eco1_clipped.rst`.
 
 **Release 1.0** is commit b75317b. Run C5 built it with one `make
@@ -42,39 +46,55 @@ The runs of release 1.0 are recorded in `runs/r19_c5_release.rst`.
 ## Targets and results
 
 The table below gives each target of the specification against the
-figure of the release run and the run that produced it. S-C5 figures
-are in `runs/signoff.csv`.
+figures of release 1.0 (run C5 and its sign-off run S-C5, whose figures
+are in `runs/signoff.csv`) and of release 1.1 (run E2, its views V-E2
+and its sign-off runs S-E2a, stopped before its end, and S-E2).
 
-| Target | Limit | Result | Run |
+| Target | Limit | 1.0 | 1.1 |
 |---|---|---|---|
-| Setup at SS, every mode | met | WNS +19.2 ps (func, bist), +632 ps (shift, capture) | S-C5 |
-| Hold at SS, TT and FF, every mode | met | WNS +7.0 ps (FF), +15.6 ps (TT), +28.0 ps (SS) | S-C5 |
-| Clock-pin slew at TT | at most 60 ps | 43.6 ps | S-C5 |
-| Port registers from the mean clock arrival | 45.5 ps | 44.4 ps | S-C5 |
-| Slew at SS (Liberty limit) | at most 320 ps | 0 pins over, worst 291 ps | S-C5 |
-| Port nets over 100 um | none (specification 7) | 0 of 1,064 | C5, finish |
-| Static IR drop at the workload | 2.4% per rail | 1.64% (11.4 mV, VSS), 1.47% (VDD) | S-C5 |
-| Power at the workload | none | 97.1 mW, of it 73.9 mW in the macros (estimate) | S-C5 |
-| DRC, LVS, router | clean | clean (LVS traces metal only, the kit has no deck) | S-C5 |
-| Equivalence, final netlist to synthesis | proved | 11,227 of 11,227 registers and 257 of 257 outputs | S-C5 |
-| Equivalence, final netlist to RTL | proved | 257 of 257 outputs, 11,374 of 11,548 registers proved, the rest by 20,000 random cycles (see below) | S-C5 |
-| Rear row at W = 960 (`row_cycles`) | at most 485 cycles | 482 | bench `+test=workload` |
-| Front row at 3840 (`front_row_cycles`) | at most 3,878 cycles | 3,843 | bench `+test=workload` |
-| Front latency (`front_latency`) | at most 13 cycles | 6 | bench `+test=workload` |
-| BIST run (`bist_cycles`) | at most 2,999 cycles | 2,567 | bench `+test=bist` |
-| BIST on the final netlist, each macro corrupted | reported at the right address | 82 of 82 runs pass | C5, `make bist-sim` |
-| Scan shift on the final netlist | every chain flushes | 16 of 16 chains | C5, `make scan-sim` |
-| Utilization of the L | 52% | 52.40% (251.4 x 251.4 um, die area 63,202 um2 by its bounding box) | C5, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 32% | 0.34% | C5, `scripts/check_vt.tcl` |
-| Scan chains | 16, lengths within one flop | 16 chains of 701 to 702 | C5 |
-| Coverage of lines and branches | 90% | 99.8% and 97.8% | S-C5 |
-| Mutants caught | locked bars | 93.3% of all, 95.0% in control logic | S-C5 (`runs/r07_mutants.rst`) |
-| Instances | about 48,000 (estimate) | 92,620 cells and 5,436 taps routed | C5, `runs/r01_first_synthesis.rst` |
+| Setup at SS, every mode | met | WNS +19.2 ps (func, bist), +632 ps (shift, capture), S-C5 | **-21.9 ps** (func, bist) at `ahb_hrdata` [15:14], +628 ps (shift, capture, V-E2), S-E2 |
+| Hold at SS, TT and FF, every mode | met | WNS +7.0 ps (FF), +15.6 ps (TT), +28.0 ps (SS), S-C5 | WNS +7.1 ps (FF), +15.0 ps (TT), +26.0 ps (SS), S-E2 |
+| Clock-pin slew at TT | at most 60 ps | 43.6 ps, S-C5 | 45.1 ps, S-E2 |
+| Port registers from the mean clock arrival | 45.5 ps | 44.4 ps, S-C5 | 44.8 ps, S-E2 |
+| Slew at SS (Liberty limit) | at most 320 ps | 0 pins over, worst 291 ps, S-C5 | 0 pins over, S-E2 |
+| Port nets over 100 um | none (specification 7) | 0 of 1,064, C5 | 1 of 1,066, E2 |
+| Static IR drop at the workload | 2.4% per rail | 1.64% (VSS), 1.47% (VDD), S-C5 | 1.64%, S-E2 |
+| DRC, LVS, router | clean | clean, S-C5 | drc, routing and every LVS item clean, S-E2 |
+| Equivalence, final netlist to synthesis | proved | every register and output, S-C5 | every register and output of the patched synthesis, S-E2 |
+| Equivalence, final netlist to RTL | proved | 257 of 257 outputs, 11,374 of 11,548 registers proved, the rest by 20,000 random cycles, S-C5 | fails in S-E2 as in R-C5b on release 1.0 (`signoff/pending`, tool) |
+| Rear row at W = 960 (`row_cycles`) | at most 485 cycles | 482 | 482, S-E2 bench |
+| Front row at 3840 (`front_row_cycles`) | at most 3,878 cycles | 3,843 | 3,843 |
+| Front latency (`front_latency`) | at most 13 cycles | 6 | 6 |
+| BIST run (`bist_cycles`) | at most 2,999 cycles | 2,567 | 2,567 |
+| BIST on the final netlist, each macro corrupted | reported at the right address | 82 of 82 runs, C5 | 82 of 82 runs, E2 |
+| Scan shift on the final netlist | every chain flushes | 16 of 16 chains, C5 | 16 of 16 chains, E2 |
+| Utilization of the L | 52% at placement | 52.40% placed, 54.89% routed without fill, C5 | **55.06%** routed without fill, E2 |
+| SLVT share | at most 32% | 0.34% placed, C5 | 1.05% routed, fill counted, E2 |
+| Scan chains | 16, lengths within one flop | 16 chains of 701 to 702, C5 | 16 chains of 704 to 705, E2 |
+| Coverage of lines and branches | 90% | 99.8% and 97.8%, S-C5 | 99.8% and 97.8%, S-E2 |
+| Mutants caught | locked bars | 93.3% of all, 95.0% in control logic, S-C5 | 93.3% of all, 95.0% in control logic, S-E2 |
+| ECO size | goals of specification 10.4 | n/a | 982 cells added (at most 1,050), 224 removed (300), 0 moved (0), **39,664** nets rerouted (1,800), S-E2 |
+| Instances | about 48,000 (estimate) | 92,620 cells and 5,436 taps routed, C5 | 93,378 cells, S-E2 |
 
 The instance count is far over the estimate. The rear-row goal needs
 LANES = 2, the products of the filters and the front solver cost more
 cells than planned (`runs/r01_first_synthesis.rst`), and hold repair at
 a 20 ps margin adds about 12,000 buffers.
+
+## The ECO of release 1.1
+
+The table compares the release 1.0 database with its ECO, run E2 (the
+run record is `runs/r22_eco1_clipped.rst`).
+
+| Figure | C5 (release 1.0) | E2 (release 1.1) |
+|---|---|---|
+| Cells added, removed, moved | n/a | 982 added, 224 removed, 0 moved, 97 start cells resized by the SLVT swaps (S-E2) |
+| Nets rerouted | n/a | 39,664 of the start nets (S-E2): every wire was routed again, since the touched-net route stalled at 265 markers |
+| Setup WNS at SS | +19.2 ps (S-C5) | -21.9 ps at `ahb_hrdata` [15:14] (S-E2) |
+| Hold WNS at FF | +7.0 ps (S-C5) | +7.1 ps (S-E2) |
+| Port registers from the mean clock arrival | 44.4 ps (S-C5) | 44.8 ps (S-E2) |
+| Static IR drop | 1.64% (S-C5) | 1.64% (S-E2) |
+| Detailed route | 49 min on 8 threads, every net | 40 min on 14 threads, every net (the touched-net route took about 40 min for 12 passes in E1) |
 
 ## RTL freeze
 
@@ -117,6 +137,10 @@ Open in release 1.1 (`runs/r22_eco1_clipped.rst`):
 - The floorplan check reads 55.06% utilization on the ECO'd database,
   0.06 points over the 52% +- 3 of the placement target (C5's routed
   database reads 54.89%).
+- The rtl check fails in S-E2 and in the release run R-C5b on C5's
+  database, which S-C5 and R-C5 passed with the same database, RTL and
+  read commands. It is listed as a fault of the command, and equiv and
+  gatesim stand in.
 - No single clean `make signoff` of one commit has built both releases:
   E2 started from copies of C5's final files (review row R4-2).
 - The register unit bench `tb/unit/regs_tb.sv` reports an unknown
@@ -153,7 +177,10 @@ C5 needed no repair. Mutants 29, 30 and 109 survive the draw, and
 
 `make views` writes the views of the routed block into `build/views/`
 from `build/route/final.odb` and the files of the same run, and reads
-the constraints and views back. `doc/integration.rst` is their
+the constraints and views back. `make eco-views` writes the same views
+of the ECO'd block into `build/eco1/views/`, with the ECO's chain file;
+in run V-E2 every figure of its timing models lies within 0.002 ps of
+flat timing at SS, TT and FF. `doc/integration.rst` is their
 datasheet for chip integration.
 
 | View | Path |
