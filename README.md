@@ -15,7 +15,7 @@ database of release 1.0.
 
 ## Releases
 
-**Release 1.1** is commit @@COMMIT@@, and it is not signed off. It is
+**Release 1.1** is commit 6654caa, and it is not signed off. It is
 release 1.0's database with the `CLIPPED` ECO (specification 3.6 and 10,
 interface 3.5): the patches in `eco/` change a copy of the RTL, model
 and bench, the frozen synthesis script synthesizes the copy, and `make
