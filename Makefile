@@ -64,7 +64,7 @@ signoff: signoff-frozen signoff-eco1
 signoff-frozen: finish views layout-image four-state check_floorplan check-vt scan-sim bist-sim
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record
 
-signoff-eco1: signoff-frozen eco1 eco-views eco-checks
+signoff-eco1: signoff-frozen eco1 eco-image eco-views eco-checks
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record
 
 ci: check-model four-state signoff-function eco-signoff-function place check_floorplan check-vt signoff-early

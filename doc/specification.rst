@@ -759,31 +759,57 @@ neighbour can lie 150 um away. The chain file is written anew.
 10.3 Repair and route
 ---------------------
 
-Repair works on the extracted parasitics of the frozen run, and new nets
-carry none until they are routed, so ``repair_design`` also buffers every
-new net longer than 50 um. Placement estimates of every net instead read
-setup 148 ps worse than the extraction and would have repaired start
-paths that meet timing. The nets between start cells are held with
-``dont_touch``, so repair can only buffer or resize on nets that reach a
-new cell.
-Fill goes back in as in the frozen flow, and every fill cell that stands
-where a start fill cell of the same master stood takes back its name.
-Every net whose pins changed or moved loses its wires.
+Repair reads placement estimates for the new nets and the extracted
+parasitics of the frozen run for the start nets, which are read again
+after the estimates. Placement estimates of every net read setup 148 ps
+worse than the extraction and would have repaired start paths that meet
+timing. With no estimates at all, the new nets carried no wire, and run
+E2 read +19 ps of setup after repair where its routed database gave
+-22 ps. ``repair_design`` also buffers every new net longer than 50 um,
+and ``repair_timing`` keeps 15 ps of setup margin on the new paths. The
+nets between start cells are held with ``dont_touch``, so repair can
+only buffer or resize on nets that reach a new cell. Fill goes back in as
+in the frozen flow, and every fill cell that stands where a start fill
+cell of the same master stood takes back its name. Every net whose pins
+changed or moved loses its wires.
 
-The database keeps the global route's guides of every net, and the
-detailed router's track assignment lays wires for every net that has
-guides, over the wires that routed nets keep. That was the cause of the
-917,916 markers of the ECO stage's touched-net route in run E-C3 (track
-assignment of 403,602 vertical wires for 42 touched nets). In
-``flow/eco1_route.tcl`` only the nets without wires keep their guides.
-That route fell to 265 markers in 12 passes and no further, so it stops
-there and every wire is routed again on its guides. That route moves the
-paths of the read data outputs by tens of ps, so ``flow/eco1_timing.tcl``
-then extracts the routed database and swaps the LVT and RVT cells of the
-data paths within 10 ps of setup at SS to SLVT cells of the same size,
-which keep the footprint and pins and need no new wire. The clock trees
-are left as they are. The frozen finish stage then writes the final
-database, netlist, GDS and SPEF into ``build/eco1/route``.
+The detailed router cannot be told to leave a routed net alone. A wire
+of type FIXED or a ``dont_touch`` net is ripped up like any other, and
+the router lays wires for every net that has guides, over the wires that
+routed nets keep. That was the cause of the 917,916 markers of the ECO
+stage's first route in run E-C3. With only the unrouted nets' guides
+kept, the route of run E1 stalled at 265 markers, most of them start
+wires over new cells, so E1 and E2 routed every wire again.
+
+``flow/eco1_held_route.py`` routes the ECO's nets in a scratch session
+read from the patched DEF. Every start net that keeps its wires becomes
+a special net whose shapes are exactly its wires, vias and patches, and
+the router leaves special wiring in place. It routes the remaining nets
+on the guides of the patch stage's global route, which was made with
+the clocks known, so the clock leaves keep to their layers. A start net
+with a shape on M1 or M2 within spacing of a new cell's pins or
+obstructions would short to the cell, so it is routed again as well. A
+round that ends with markers on held nets, or stops on a pin that a held
+wire leaves without access, routes those nets too in the next, for at
+most four rounds of eight passes. The router checks no corner spacing
+against special wiring, and sign-off found 183 such misses on M2 and M3
+between new and held wires in run E3 (``runs/r23_eco1_held_route.rst``).
+Held as plain nets without guides instead (run E5), the start wires are
+checked, but each pass then covers every net of the die (10 min on 10
+threads), and the router ripped up start nets at markers until a scan
+enable pin lost its access.
+``flow/eco1_held_merge.py`` then writes the routed nets' wires into the
+patched database from the router's DEF, since ``read_def -incremental``
+reads no wires, and checks that the database gives back the router's DEF
+for those nets and the patched DEF for every other net. If the last round still has markers, ``flow/eco1_route.tcl``
+routes every wire again on its guides.
+
+``flow/eco1_timing.tcl`` then extracts the routed database and swaps the
+LVT and RVT cells of the data paths within 10 ps of setup at SS to SLVT
+cells of the same size, which keep the footprint and pins and need no new
+wire. The clock trees are left as they are. The frozen finish stage then
+writes the final database, netlist, GDS and SPEF into
+``build/eco1/route``.
 
 10.4 Sign-off configuration and goals
 -------------------------------------
@@ -814,9 +840,11 @@ Figure             Bound  Derivation
 ``cells_moved``    0      start cells are locked in every legalization
 ``nets_rerouted``  1800   the nets of the new cells and of the rewired start
                           pins, with the clock leaves and scan links that take
-                          new pins: 1,625 in run E2
+                          new pins (1,657 in run E4), the start nets with M1
+                          or M2 wires at new cells (82) and those that the
+                          route's rounds take over (28 in run E3)
 =================  =====  =====================================================
 
-The touched-net route did not close (``runs/r22_eco1_clipped.rst``), so
-the ECO routes every wire again on its guides, and ``nets_rerouted`` of
-the ECO's run stands in ``signoff/pending`` with its figure.
+Runs E1 and E2 routed every wire again and missed ``nets_rerouted`` with
+39,664 nets (``runs/r22_eco1_clipped.rst``). The held-net route of
+section 10.3 routes only the nets above (``runs/r23_eco1_held_route.rst``).

@@ -13,12 +13,13 @@ ECO_TREE      := rtl tb model tests design.json
 ECO_TREE_FILES := $(shell find rtl tb model tests -type f 2>/dev/null) design.json
 ECO_RUN        = ECO_DIR=$(ECO_DIR) $(OPENROAD) -no_init -no_splash -exit
 
-.PHONY: eco-source eco-synth eco-patch eco1 eco-views eco-checks eco-signoff-function
+.PHONY: eco-source eco-synth eco-patch eco1 eco-image eco-views eco-checks eco-signoff-function
 
 eco-source: $(ECO_DIR)/design.json
 eco-synth:  $(ECO_SYNTH_DIR)/tenaya_dls.v
 eco-patch:  $(ECO_DIR)/patch.tcl
 eco1:       $(ECO_ROUTE_DIR)/final.odb
+eco-image:  $(ECO_ROUTE_DIR)/eco1.png
 
 # ==================================================================
 # Patched source
@@ -73,16 +74,34 @@ $(ECO_ROUTE_DIR)/eco1_patched.odb: $(ROUTE_DIR)/final.odb $(ECO_DIR)/patch.tcl f
 	  || (tail -20 $(ECO_ROUTE_DIR)/eco1_patch.log; exit 1)
 	@grep -E "^eco1_patch: [0-9a-z ,]*(added|removed|after|runtime|fill)" $(ECO_ROUTE_DIR)/eco1_patch.log
 
-# The touched nets first, and every wire again on its guides when that
-# route leaves markers
-$(ECO_ROUTE_DIR)/eco_routed.odb: $(ECO_ROUTE_DIR)/eco1_patched.odb flow/eco1_route.tcl flow/config.tcl \
+# The new and changed nets around the held start wires, in rounds that
+# take over the start nets in the way, and every wire again on its
+# guides when the last round still leaves markers
+$(ECO_ROUTE_DIR)/eco_routed.odb: $(ECO_ROUTE_DIR)/eco1_patched.odb flow/eco1_held_route.py \
+                                 flow/eco1_held_merge.py flow/eco1_route.tcl flow/config.tcl \
                                  flow/eco1_config.tcl
-	@rm -f $@ $(ECO_ROUTE_DIR)/eco1_route_*.log
-	ECO_WIRES=touched $(ECO_RUN) flow/eco1_route.tcl > $(ECO_ROUTE_DIR)/eco1_route_touched.log 2>&1 \
-	  || (grep -E "^eco1_route: " $(ECO_ROUTE_DIR)/eco1_route_touched.log; \
-	      ECO_WIRES=all $(ECO_RUN) flow/eco1_route.tcl > $(ECO_ROUTE_DIR)/eco1_route_all.log 2>&1) \
-	  || (tail -20 $(ECO_ROUTE_DIR)/eco1_route_all.log; exit 1)
-	@grep -hE "^eco1_route: " $(ECO_ROUTE_DIR)/eco1_route_*.log
+	@rm -f $@ $(ECO_ROUTE_DIR)/eco1_release.txt $(ECO_ROUTE_DIR)/eco1_held_*.log $(ECO_ROUTE_DIR)/eco1_route_all.log
+	@rounds=$$(sed -n 's/^set eco_held_rounds *//p' flow/eco1_config.tcl); round=1; \
+	while :; do \
+	  log=$(ECO_ROUTE_DIR)/eco1_held_$$round.log; \
+	  ECO_DIR=$(ECO_DIR) $(OPENROAD) -python -no_init -no_splash -exit flow/eco1_held_route.py > $$log 2>&1; \
+	  status=$$?; \
+	  grep -hE "^eco1_held_route: " $$log; \
+	  if [ $$status -eq 0 ]; then \
+	    ECO_DIR=$(ECO_DIR) $(OPENROAD) -python -no_init -no_splash -exit flow/eco1_held_merge.py \
+	      > $(ECO_ROUTE_DIR)/eco1_held_merge.log 2>&1 \
+	      || { tail -20 $(ECO_ROUTE_DIR)/eco1_held_merge.log; exit 1; }; \
+	    grep -E "^eco1_held_merge: " $(ECO_ROUTE_DIR)/eco1_held_merge.log; \
+	    exit 0; \
+	  fi; \
+	  if [ $$status -ne 3 ]; then tail -20 $$log; exit 1; fi; \
+	  if [ $$round -ge $$rounds ]; then break; fi; \
+	  round=$$((round + 1)); \
+	done; \
+	echo "eco1: markers left after $$rounds held-net rounds, every wire is routed again"; \
+	$(ECO_RUN) flow/eco1_route.tcl > $(ECO_ROUTE_DIR)/eco1_route_all.log 2>&1 \
+	  || { tail -20 $(ECO_ROUTE_DIR)/eco1_route_all.log; exit 1; }; \
+	grep -E "^eco1_route: " $(ECO_ROUTE_DIR)/eco1_route_all.log
 
 # Threshold swaps for setup, found on the extracted routed database and
 # made on the routed one
@@ -102,6 +121,15 @@ $(ECO_ROUTE_DIR)/final.odb: $(ECO_ROUTE_DIR)/eco.odb flow/finish.tcl flow/config
 	ROUTE_DIR=$(ECO_ROUTE_DIR) $(OPENROAD) -no_init -no_splash -exit flow/finish.tcl \
 	  > $(ECO_ROUTE_DIR)/finish.log 2>&1 || (tail -20 $(ECO_ROUTE_DIR)/finish.log; exit 1)
 	@grep -E "^finish: " $(ECO_ROUTE_DIR)/finish.log
+
+# Picture of the new cells and of the nets that the ECO routed
+$(ECO_ROUTE_DIR)/eco1.png: $(ECO_ROUTE_DIR)/final.odb flow/eco1_image.py flow/layout_image.py
+	@rm -f $@
+	ECO_DIR=$(ECO_DIR) $(OPENROAD) -python -no_init -no_splash -exit flow/eco1_image.py \
+	  > $(ECO_ROUTE_DIR)/eco1_image.log 2>&1 || (tail -20 $(ECO_ROUTE_DIR)/eco1_image.log; exit 1)
+	@grep -E "^eco1_image: " $(ECO_ROUTE_DIR)/eco1_image.log
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/layout_image.py \
+	  -rd shapes=$(ECO_ROUTE_DIR)/eco1_shapes.txt -rd image=$@ -rd width=800
 
 # ==================================================================
 # Checks and views

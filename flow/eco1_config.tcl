@@ -33,6 +33,10 @@ set eco_fill_prefix ECO1_FILL_
 # slew in run E1.
 set eco_wire_length 50
 
+# Setup margin of the patch's repair, in ps, on placement estimates of
+# the new nets
+set eco1_setup_margin 15
+
 # Threshold swaps after the route: the setup margin at SS, in ps, and
 # the most rounds
 set eco_vt_margin 10
@@ -42,7 +46,11 @@ set eco_vt_rounds 6
 # Route
 # ==================================================================
 
-# Passes of the touched-net route before the fallback to every wire. On
-# the ECO of run E1 it reached 272 markers after 11 passes and fell no
-# further.
-set eco_touched_end_iteration 12
+# Passes of the held-net route in each round, and the most rounds. A
+# round that ends with markers on start wires routes those nets again in
+# the next. In run E3 the first eight passes took the markers from 2,717
+# to 37, and twelve more, three of them over the whole die at 8 min
+# each, only to 35. Its rounds routed 25, then 3 more start nets and
+# closed in the third.
+set eco_held_end_iteration 8
+set eco_held_rounds        4

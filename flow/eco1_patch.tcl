@@ -51,8 +51,7 @@ dict for {layer resistance} $pdn_layer_resistance {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The start nets keep the parasitics extracted by the finish stage, read
-# before the constraints and again after them as finish.tcl does. New
-# nets carry none until they are routed, so repair buffers them by length.
+# before the constraints and again after them as finish.tcl does
 foreach corner [dict keys $corners] {
   read_spef -corner $corner $route_dir/final.spef
 }
@@ -790,6 +789,30 @@ proc report_eco_timing {label} {
     $label $setup $hold [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# New nets, and start nets whose pins changed, take placement estimates,
+# and the other start nets their extracted parasitics again. Without the
+# estimates the new nets carried no wire at all, and run E2 read 19 ps of
+# setup here that routing turned into -22. In run E3 the start net
+# scan_mode_buffered461 kept its old parasitics after it took new loads,
+# and was routed to 144 um unbuffered.
+set stale {}
+dict for {name pins} $start_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL" && [net_pins $net] ne $pins} {
+    lappend stale $name
+  }
+}
+set stream [open $eco_route_dir/eco1_stale_nets.txt w]
+puts $stream [join $stale "\n"]
+close $stream
+puts [exec python3 scripts/spef_drop.py --spef $route_dir/final.spef \
+  --nets $eco_route_dir/eco1_stale_nets.txt --output $eco_route_dir/eco1_start.spef]
+
+estimate_parasitics -placement
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $eco_route_dir/eco1_start.spef
+}
+
 report_eco_timing "after the patch"
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
@@ -819,7 +842,7 @@ foreach net [$block getNets] {
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
   -max_wire_length $eco_wire_length
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco1_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 set locked [lock_start_cells]
@@ -887,13 +910,14 @@ foreach net [$block getNets] {
   lappend touched $name
 }
 
-set added   0
+set added_cells {}
 set removed 0
 foreach inst [$block getInsts] {
   if {![dict exists $start_insts [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
-    incr added
+    lappend added_cells [$inst getName]
   }
 }
+set added [llength $added_cells]
 set resized {}
 dict for {name record} $start_insts {
   set master [lindex $record 0]
@@ -920,6 +944,25 @@ set stream [open $eco_route_dir/eco1_nets.txt w]
 puts $stream [join $touched "\n"]
 close $stream
 
+set stream [open $eco_dir/added_cells.txt w]
+puts $stream [join $added_cells "\n"]
+close $stream
+
+# The held-net route reads the patched layout as DEF, with the guides of
+# every net
 write_db $eco_route_dir/eco1_patched.odb
+write_def $eco_route_dir/eco1_patched.def
+set stream [open $eco_route_dir/eco1_guides.txt w]
+foreach net [$block getNets] {
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} continue
+  puts $stream "[$net getName]\n("
+  foreach guide $guides {
+    set box [$guide getBox]
+    puts $stream "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+  }
+  puts $stream ")"
+}
+close $stream
 puts "eco1_patch: $added cells added, $removed removed, [llength $touched] nets to route"
 puts "eco1_patch: runtime [expr {[clock seconds] - $start_time}] s"

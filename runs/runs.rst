@@ -376,3 +376,73 @@ and end caps.
      - 0 (drc, routing)
      - n/a
      - ``r22_eco1_clipped.rst``
+   * - T-C5
+     - ``signoff run --only rtl`` on C5 again: 7 of 7 items pass
+     - 92,620
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r23_eco1_held_route.rst``
+   * - T-E2
+     - ``signoff run --only rtl`` on E2 again: 3 of 6 items, as in S-E2
+     - 93,378
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r23_eco1_held_route.rst``
+   * - R-C5c
+     - ``signoff run --release`` on C5 at this configuration: SIGNOFF PASS, 29 groups
+     - 92,620
+     - +19.2 (sign-off, SS)
+     - 0
+     - +7.0 (FF)
+     - n/a
+     - 0
+     - 12,370
+     - ``r23_eco1_held_route.rst``
+   * - E3
+     - ECO on C5 with new nets estimated and the start wires held as special wiring: three route rounds, threshold swaps, finish
+     - 93,367
+     - +2.3 (SS, extracted)
+     - 0
+     - +5.5 (FF)
+     - n/a
+     - 0 router
+     - n/a
+     - ``r23_eco1_held_route.rst``
+   * - S-E3
+     - sign-off of E3, stopped before drc, rtl, mutants and goals: slack met, routing fails with 183 corner-spacing misses
+     - 93,367
+     - met (sign-off, SS)
+     - 0
+     - met
+     - n/a
+     - 183 (routing)
+     - n/a
+     - ``r23_eco1_held_route.rst``
+   * - E4
+     - ECO patch with the changed start nets estimated; route killed by the out-of-memory handler
+     - n/a
+     - +19.2 (SS, patch estimate)
+     - n/a
+     - +5.7 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``r23_eco1_held_route.rst``
+   * - E5
+     - E4's patch routed with only the clock nets held as special wiring: stopped on DRT-1231 in the third pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,678 router after two passes
+     - n/a
+     - ``r23_eco1_held_route.rst``

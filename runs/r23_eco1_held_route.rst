@@ -1,0 +1,194 @@
+.. ------------------------------------------------------------------
+.. r23_eco1_held_route.rst
+.. Held-net route of the clipped-count ECO
+.. ------------------------------------------------------------------
+
+====================================================
+Runs E3 to E5: the ECO's route with held start wires
+====================================================
+
+Runs E1 and E2 routed every wire of the ECO'd database again, because
+the route of the touched nets alone stalled at 265 markers
+(``runs/r22_eco1_clipped.rst``). That moved the read data paths by tens
+of ps and counted 39,664 rerouted nets against the goal of 1,800. Runs E3
+to E5 route the ECO's nets around the start wires held in place
+(specification 10.3), on the E2 build folder's copies of C5's final
+files, the patched sources and both syntheses.
+
+1 Patch with estimates
+======================
+
+E2's repair read the frozen SPEF and gave the new nets no parasitics at
+all, so it read setup +19.2 ps after repair where its routed database
+read -89.6 ps before the threshold swaps. The patch stage now runs
+``estimate_parasitics -placement`` and reads the frozen SPEF again over
+it, so that only the new nets carry estimates:
+
+.. code-block:: text
+
+    eco1_patch: after the patch setup 19.2 ps at SS, hold -28.3 ps at FF, 0 slew and 0 capacitance misses
+    eco1_patch: after repair setup 15.7 ps at SS, hold 5.7 ps at FF, 0 slew and 0 capacitance misses
+    eco1_patch: 971 cells added, 224 removed, 1614 nets to route
+
+Start nets whose pins changed still read their old parasitics in E3.
+One of them, ``scan_mode_buffered461``, took new loads and was routed to
+144 um with no repeater, the one port net over 100 um of E3 (and of E2).
+From E4 the patch stage writes a copy of the SPEF without those nets
+(``scripts/spef_drop.py``), so that they are estimated as well.
+
+2 Held-net route, run E3
+========================
+
+The router has no way to keep a routed net as it is: E2's notes and the
+ECO section of ``signoff help closing`` both saw FIXED wires and
+``dont_touch`` nets routed again. ``flow/eco1_held_route.py`` reads the
+patched DEF in a scratch session and makes every start net that keeps
+its wires a special net whose shapes are its wires, vias and patches
+(the path iterator leaves the router's RECT patches out, so they are
+read from the DEF). The router leaves special wiring in place and routes
+the 1,627 nets without wires on the guides of the patch stage's global
+route. Of the start nets, 83 had a wire on M1 or M2 within spacing of a
+new cell's pins or obstructions and were routed again too, since E1's
+markers showed such wires shorting to the new flops' M2.
+
+Each round ends with the markers of the held nets released for the next:
+
+======  =====  ==========  ==========================================  =======  =========
+Round   Nets   Start nets  Markers after each pass                     Threads  Time
+======  =====  ==========  ==========================================  =======  =========
+1       1,710  83          2717 760 747 173 77 64 61 61 37 ... 35 (20)  6        60 min
+2       1,735  108         2590 721 593 99 26 25 22 22 6                 12       17 min
+3       1,738  111         2566 720 584 72 11 10 10 0                    12       12.5 min
+======  =====  ==========  ==========================================  =======  =========
+
+The first round ran 20 passes. The last twelve, three of them over the
+whole die at 8 min each, took the markers only from 37 to 35, and the
+stage now stops each round after eight. The six markers left after the
+second round were shorts and end-of-line spacing on M2 between routed
+and held wires at (118.3, 92.4), (123.4, 100.2) and (141.4, 105.5) um.
+
+``flow/eco1_held_merge.py`` then encodes the routed nets' DEF statements
+into the patched database (``read_def -incremental`` places components
+but reads no wires), writes the DEF again and compares it with the
+router's statements for the 1,738 routed nets and with the patched DEF
+for every other net. Both comparisons were seen to fail once, on a copy
+that skipped the patches (1,339 nets differ) and on one that removed
+the wires of a held net (1 net).
+
+.. code-block:: text
+
+    eco1_held_merge: 1738 nets routed, 111 of them start nets, 93141 other nets as in the patched database
+
+The routed database read setup -14.4 ps at SS. The new gates of
+``ahb_hrdata`` [15:14] hang on the reset gate of the read data, which
+slowed the start outputs that it also drives. The threshold stage
+swapped 111 cells to SLVT and the finish stage read:
+
+.. code-block:: text
+
+    eco1_timing: routed setup -14.4 ps at SS, hold 5.5 ps at FF
+    eco1_timing: after round 1, 111 swaps setup 2.3 ps at SS, hold 5.5 ps at FF
+    finish: setup wns 2.3 ps tns 0 ps at SS, hold wns 5.5 ps at FF, extracted
+    finish: 11 load pins over 288 ps at SS, 1 of 1066 port nets over 100 um, listed in slew_nets.rpt
+
+3 Sign-off of E3
+================
+
+The sign-off run S-E3 (``signoff run signoff/tenaya_dls_eco1.toml -j 4``
+on a folder that links E3's route beside the E2 build's sources and
+syntheses) passed slack at every corner and mode, frozen (6 of 6, with
+the 224 removed cells of the configuration's ``except``), equiv, lvs,
+electrical, clocks, ir, power, gatesim, bench, coverage, crossings and
+the other layout groups. The two slack items that failed were the
+pending rows of E2's output setup, which the run asked to remove. They
+are removed. Routing failed:
+
+.. code-block:: text
+
+    FAIL  routing      5 of 7 items passed, 1958 s
+            fail rules/Corner_Spacing/M2: 54 in .../routing/violations.txt: _000093_ and _011012_ at 37.469 96.057 um, ...
+            fail rules/Corner_Spacing/M3: 129 in .../routing/violations.txt: _000072_ and _075083_ at 38.619 99.726 um, ...
+
+Of the 183 corner-spacing misses, 174 lie between a new wire and a held
+wire, and the rest between two routed nets at held wires. The router
+had reported none of them: it does not check the corner-spacing rule of
+M2 and M3 (20 nm between convex corners) against special wiring. The
+run was stopped before drc, rtl, mutants and goals, when the route of
+E5 beside it needed the memory.
+
+4 Runs E4 and E5
+================
+
+E4 made the patch again with the start nets whose pins changed left out
+of the SPEF (643 nets), so that repair estimated them:
+
+.. code-block:: text
+
+    spef_drop: 643 nets dropped, 93476 kept
+    eco1_patch: after repair setup 19.2 ps at SS, hold 5.7 ps at FF, 0 slew and 0 capacitance misses
+    eco1_patch: 973 cells added, 224 removed, 1657 nets to route
+
+Its held-net route was killed by the out-of-memory handler in its
+first round, with S-E3 and the release run R-C5c (section 5) beside it,
+and was not run again once S-E3 had shown the corner-spacing misses.
+
+E5 routed E4's patch with only the 1,270 clock nets held as special
+wiring. The other start nets kept their wires as plain nets without
+guides, so that the router would check every rule against them. Each
+pass then covered every net of the die, at 10 min and 33 GB on 10
+threads, and the markers went from 5,518 after the first pass to 1,678
+after the second. In the third, the router ripped up start nets at
+markers until one of them lost its pin access, and it stopped:
+
+.. code-block:: text
+
+    [ERROR DRT-1231] Pin u_eng.u_input.queue\[6\]\[25\]_reg/SE does not have access point
+
+The script read that error as a finished route, since
+``evalTclString`` returns a Tcl error as text. It now stops on any Tcl
+error, and a round that ends on DRT-1231 at a held net routes that net
+in the next. The flow keeps the held-net route of E3, with its open
+corner-spacing misses.
+
+5 The rtl check again
+=====================
+
+The rtl item of ``signoff/pending`` was a fault of the command, so it was
+tried again. On C5's database alone (run T-C5, ``--only rtl``) it passed
+7 of 7 items in 662 s, and the release run R-C5c (``signoff run
+signoff/tenaya_dls.toml --release -j 6`` on C5's build at this commit's
+configuration) gave **SIGNOFF PASS** with 29 groups passing, rtl among
+them (7 of 7, 2,498 s), and every figure as in S-C5 (setup +19.2 ps at
+SS, hold +7.0 ps at FF, 97.1 mW). The row of release 1.0 is removed.
+
+On E2's database (run T-E2, ``--only rtl``) the check still failed 3 of
+6 items, with the same 3,199 registers and the outputs ``ahb_hrdata``
+[28] and [29] that the ECO does not touch, and it notes 315 registers of
+the patched RTL without a partner. R-C5b had failed the same way on C5.
+The ECO's row stays, with equiv (the ECO'd netlist proved equal to the
+patched synthesis) and gatesim standing in.
+
+6 Figures
+=========
+
+The table compares E2 with E3, whose route closed (E4 and E5 did not
+reach a routed database).
+
+=====================================  ==================  ==================
+Figure                                 E2 / S-E2           E3 / S-E3
+=====================================  ==================  ==================
+Cells added, removed                   982, 224            971, 224
+Start nets routed again                every one           111
+Nets routed                            every one           1,738
+Cells swapped to SLVT                  109                 111
+Setup WNS at SS                        -21.9 ps            met (S-E3), +2.3 ps (finish)
+Hold WNS at FF                         +7.1 ps             +5.5 ps (finish)
+Port nets over 100 um                  1                   1 (scan_mode_buffered461)
+Routing, sign-off                      pass                183 corner-spacing misses
+Detailed route                         40 min, 14 thr.     90 min in three rounds
+=====================================  ==================  ==================
+
+Not run or open: the route of E4's patch to the end, drc, rtl, mutants
+and goals on E3 (S-E3 was stopped), the views and the project's own
+checks on E3, the ECO's release run, and one clean ``make signoff`` of
+one commit through both releases.

@@ -25,10 +25,18 @@ from copies of C5's final files, and its sign-off run S-E2 under
 `signoff/tenaya_dls_eco1.toml` gives **SIGNOFF FAIL** with 25 groups passing, among
 them equiv, frozen, drc, routing, electrical, clocks, ir and mutants.
 Setup at SS misses on the ECO's own outputs `ahb_hrdata` [15:14] by
-21.9 ps, the goal on `nets_rerouted` is missed, rtl fails as it now does
-on release 1.0's database too, and lvs failed only on a pending row that
-the run asked to remove; each stands in `signoff/pending`. The runs are
-recorded in `runs/r22_eco1_clipped.rst`.
+21.9 ps and the goal on `nets_rerouted` is missed, since E2 routed every
+wire again. The runs are recorded in `runs/r22_eco1_clipped.rst`.
+
+Since that release, the ECO stage routes only the ECO's nets, around
+the start wires held as fixed shapes (specification 10.3). Run E3 made
+the ECO so, routing 1,738 nets (111 of them start nets) with every
+other wire of C5 kept, and its sign-off run S-E3, stopped before drc,
+rtl, mutants and goals, passed slack (setup met at every corner),
+frozen, equiv, lvs, electrical, clocks and ir, and failed routing with
+183 corner-spacing misses between new and held wires, a rule that the
+router does not check against fixed wiring
+(`runs/r23_eco1_held_route.rst`).
 
 **Release 1.0** is commit b75317b. Run C5 built it with one `make
 signoff` from a fresh clone into an empty build folder, and S-C5 gives
@@ -37,11 +45,10 @@ signoff` from a fresh clone into an empty build folder, and S-C5 gives
 were corrected since (clk and tck timed as one pair in shift and
 capture, run H-C5, `runs/r20_scan_hold.rst`), and the timing models were
 bounded by flat timing (run V-C5b, `runs/r21_bounded_models.rst`). The
-release run on C5 at this commit's configuration (R-C5b) passes 28
-groups and fails rtl with 3 of 6 items, where S-C5 and R-C5 passed it
-on the same database and RTL; the cause was not found, and the item
-stands in `signoff/pending` (`runs/r22_eco1_clipped.rst`, section 5).
-The runs of release 1.0 are recorded in `runs/r19_c5_release.rst`.
+release run on C5 at this commit's configuration (R-C5c) gives
+**SIGNOFF PASS** with 29 groups passing and every figure of S-C5
+(`runs/r23_eco1_held_route.rst`, section 5). The runs of release 1.0 are
+recorded in `runs/r19_c5_release.rst`.
 
 ## Targets and results
 
@@ -61,7 +68,7 @@ and its sign-off runs S-E2a, stopped before its end, and S-E2).
 | Static IR drop at the workload | 2.4% per rail | 1.64% (VSS), 1.47% (VDD), S-C5 | 1.64%, S-E2 |
 | DRC, LVS, router | clean | clean, S-C5 | drc, routing and every LVS item clean, S-E2 |
 | Equivalence, final netlist to synthesis | proved | every register and output, S-C5 | every register and output of the patched synthesis, S-E2 |
-| Equivalence, final netlist to RTL | proved | 257 of 257 outputs, 11,374 of 11,548 registers proved, the rest by 20,000 random cycles, S-C5 | fails in S-E2 as in R-C5b on release 1.0 (`signoff/pending`, tool) |
+| Equivalence, final netlist to RTL | proved | 257 of 257 outputs, 11,374 of 11,548 registers proved, the rest by 20,000 random cycles, S-C5 (and R-C5c) | fails in S-E2 and again alone on E2 (`signoff/pending`, tool) |
 | Rear row at W = 960 (`row_cycles`) | at most 485 cycles | 482 | 482, S-E2 bench |
 | Front row at 3840 (`front_row_cycles`) | at most 3,878 cycles | 3,843 | 3,843 |
 | Front latency (`front_latency`) | at most 13 cycles | 6 | 6 |
@@ -83,18 +90,20 @@ a 20 ps margin adds about 12,000 buffers.
 
 ## The ECO of release 1.1
 
-The table compares the release 1.0 database with its ECO, run E2 (the
-run record is `runs/r22_eco1_clipped.rst`).
+The table compares the release 1.0 database with its ECO as released,
+run E2 (`runs/r22_eco1_clipped.rst`), and as the stage makes it now,
+run E3 (`runs/r23_eco1_held_route.rst`).
 
-| Figure | C5 (release 1.0) | E2 (release 1.1) |
-|---|---|---|
-| Cells added, removed, moved | n/a | 982 added, 224 removed, 0 moved, 97 start cells resized by the SLVT swaps (S-E2) |
-| Nets rerouted | n/a | 39,664 of the start nets (S-E2): every wire was routed again, since the touched-net route stalled at 265 markers |
-| Setup WNS at SS | +19.2 ps (S-C5) | -21.9 ps at `ahb_hrdata` [15:14] (S-E2) |
-| Hold WNS at FF | +7.0 ps (S-C5) | +7.1 ps (S-E2) |
-| Port registers from the mean clock arrival | 44.4 ps (S-C5) | 44.8 ps (S-E2) |
-| Static IR drop | 1.64% (S-C5) | 1.64% (S-E2) |
-| Detailed route | 49 min on 8 threads, every net | 40 min on 14 threads, every net (the touched-net route took about 40 min for 12 passes in E1) |
+| Figure | C5 (release 1.0) | E2 (release 1.1) | E3 |
+|---|---|---|---|
+| Cells added, removed, moved | n/a | 982 added, 224 removed, 0 moved, 97 start cells resized by the SLVT swaps (S-E2) | 971 added, 224 removed, 0 moved (S-E3 frozen), 111 swapped to SLVT |
+| Nets rerouted | n/a | 39,664 of the start nets (S-E2): every wire was routed again | 1,738 routed, 111 of them start nets (S-E3 was stopped before goals) |
+| Setup WNS at SS | +19.2 ps (S-C5) | -21.9 ps at `ahb_hrdata` [15:14] (S-E2) | met in S-E3, +2.3 ps at the finish stage |
+| Hold WNS at FF | +7.0 ps (S-C5) | +7.1 ps (S-E2) | +5.5 ps at the finish stage, met in S-E3 |
+| Port registers from the mean clock arrival | 44.4 ps (S-C5) | 44.8 ps (S-E2) | passed in S-E3 (clocks) |
+| Static IR drop | 1.64% (S-C5) | 1.64% (S-E2) | passed in S-E3 |
+| Routing in sign-off | clean | clean | 183 corner-spacing misses on M2 and M3 |
+| Detailed route | 49 min on 8 threads, every net | 40 min on 14 threads, every net | 90 min in three rounds on 6 and 12 threads, ECO's nets only |
 
 ## RTL freeze
 
@@ -120,29 +129,30 @@ as patches in `eco/`, whose lock, design and bench checks CI runs, the
 review of the change (review rows R4-1 to R4-7), and the ECO stage from
 the two syntheses to a routed, finished database.
 
-Open in release 1.1 (`runs/r22_eco1_clipped.rst`):
+Open in release 1.1 (`runs/r22_eco1_clipped.rst`,
+`runs/r23_eco1_held_route.rst`):
 
-- The touched-net route of the ECO does not close. With the guides of
-  the routed nets cleared it fell from 4,551 markers to 265 in 12 passes
-  and no further: 80 of them lie between the clock tree's wires and the
-  supply rails and appear even when 40 unrelated nets are routed again
-  with no cell changed, and the rest are start nets' wires over the new
-  cells. The ECO therefore routes every wire again on its guides, which
-  the goal on `nets_rerouted` counts against it. A third attempt, also
-  routing the start nets at those markers, was not made.
-- Routing every wire again moved the read data outputs' paths by tens
-  of ps. Threshold swaps on the routed database closed all but the ECO's
-  own outputs `ahb_hrdata` [15:14], which miss setup at SS by about
-  21 ps.
+- The ECO routes its own nets around the start wires, which it holds as
+  special wiring, and closes in three rounds (run E3). The router checks
+  no corner spacing against special wiring, and sign-off found 183 such
+  misses between new and held wires on M2 and M3. Holding the start
+  wires as plain nets without guides (run E5) made each pass cover the
+  whole die and stopped on a pin without access. Until that is solved,
+  the ECO either fails routing (E3) or routes every wire again and
+  misses the goal on `nets_rerouted` (E2).
 - The floorplan check reads 55.06% utilization on the ECO'd database,
   0.06 points over the 52% +- 3 of the placement target (C5's routed
-  database reads 54.89%).
-- The rtl check fails in S-E2 and in the release run R-C5b on C5's
-  database, which S-C5 and R-C5 passed with the same database, RTL and
-  read commands. It is listed as a fault of the command, and equiv and
-  gatesim stand in.
+  database reads 54.89%). The patch adds 104 um2 of cells and removes
+  24.
+- The rtl check fails on the ECO's database (S-E2, and again alone),
+  on registers and outputs that the ECO does not touch, while it now
+  passes on C5's database (R-C5c). It is listed as a fault of the
+  command, and equiv and gatesim stand in.
+- The patch stage now estimates the start nets whose pins changed (run
+  E4), after E3 routed one of them, a scan-mode net, to 144 um without a
+  repeater. E4's route was not finished.
 - No single clean `make signoff` of one commit has built both releases:
-  E2 started from copies of C5's final files (review row R4-2).
+  E2 and E3 started from copies of C5's final files (review row R4-2).
 - The register unit bench `tb/unit/regs_tb.sv` reports an unknown
   response at cycle 3 under Icarus 13, on both releases (review row
   R4-7).
@@ -274,10 +284,13 @@ patched copy and its synthesis (`make eco-source`, `make eco-synth`),
 the patch (`make eco-patch`), the ECO stage (`make eco1`: patch, route,
 threshold swaps and the frozen finish stage, into `build/eco1/route`),
 its views (`make eco-views`), the project's checks on its netlist
-(`make eco-checks`) and its own sign-off run. The ECO stage of run E2
-took about 4 minutes for the patch, 40 for the route of every wire, 3
-for the threshold swaps and 5 for finish; with the touched-net route
-tried first it takes about 45 minutes more.
+(`make eco-checks`), a picture of the new cells and the nets that the
+ECO routed (`make eco-image`) and its own sign-off run. The ECO stage of
+run E3 took about 4 minutes for the patch, 90 for the held-net route in
+three rounds (6 and 12 threads, about 20 GB), 3 for the threshold swaps
+and 5 for finish. If its fourth round still leaves markers, every wire
+is routed again, which takes about 40 minutes more on 14 threads and
+35 GB.
 
 The ECO stage (`make eco`) extracts the routed database and repairs slew,
 capacitance, setup and hold only where one is missed. With nothing to
