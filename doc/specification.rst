@@ -768,7 +768,10 @@ E2 read +19 ps of setup after repair where its routed database gave
 -22 ps. ``repair_design`` also buffers every new net longer than 50 um,
 and ``repair_timing`` keeps 15 ps of setup margin on the new paths. The
 nets between start cells are held with ``dont_touch``, so repair can
-only buffer or resize on nets that reach a new cell. Fill goes back in as
+only buffer or resize on nets that reach a new cell. Every start cell
+stays locked through legalization, and a start cell that repair resized
+to another width is set back, since run E6 resized 31 start cells and
+legalization moved one of them. Fill goes back in as
 in the frozen flow, and every fill cell that stands where a start fill
 cell of the same master stood takes back its name. Every net whose pins
 changed or moved loses its wires.
@@ -842,7 +845,7 @@ Figure             Bound  Derivation
                           pins, with the clock leaves and scan links that take
                           new pins (1,657 in run E4), the start nets with M1
                           or M2 wires at new cells (82) and those that the
-                          route's rounds take over (28 in run E3)
+                          route's rounds take over (32 in run E6)
 =================  =====  =====================================================
 
 Runs E1 and E2 routed every wire again and missed ``nets_rerouted`` with

@@ -414,11 +414,12 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# Start cells are locked, so only new and resized cells move
+# Start cells are locked, so only new cells move
 proc lock_start_cells {} {
+  global start_insts
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[changed_cell $inst]} continue
+    if {![dict exists $start_insts [$inst getName]]} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -844,6 +845,21 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin \
   -max_wire_length $eco_wire_length
 repair_timing -setup -setup_margin $eco1_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# A resized start cell keeps its place, so a resize to another width is
+# undone. In run E6 repair resized 31 start cells, and legalization moved
+# one of them.
+set undone 0
+dict for {name record} $start_insts {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set start_master [[ord::get_db] findMaster [lindex $record 0]]
+  if {[$inst getMaster] ne $start_master && [[$inst getMaster] getWidth] != [$start_master getWidth]} {
+    $inst swapMaster $start_master
+    incr undone
+  }
+}
+puts "eco1_patch: $undone resized start cells of another width set back"
 
 set locked [lock_start_cells]
 detailed_placement

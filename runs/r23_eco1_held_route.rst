@@ -4,14 +4,14 @@
 .. ------------------------------------------------------------------
 
 ====================================================
-Runs E3 to E5: the ECO's route with held start wires
+Runs E3 to E7: the ECO's route with held start wires
 ====================================================
 
 Runs E1 and E2 routed every wire of the ECO'd database again, because
 the route of the touched nets alone stalled at 265 markers
 (``runs/r22_eco1_clipped.rst``). That moved the read data paths by tens
 of ps and counted 39,664 rerouted nets against the goal of 1,800. Runs E3
-to E5 route the ECO's nets around the start wires held in place
+to E7 route the ECO's nets around the start wires held in place
 (specification 10.3), on the E2 build folder's copies of C5's final
 files, the patched sources and both syntheses.
 
@@ -53,13 +53,13 @@ markers showed such wires shorting to the new flops' M2.
 
 Each round ends with the markers of the held nets released for the next:
 
-======  =====  ==========  ==========================================  =======  =========
-Round   Nets   Start nets  Markers after each pass                     Threads  Time
-======  =====  ==========  ==========================================  =======  =========
-1       1,710  83          2717 760 747 173 77 64 61 61 37 ... 35 (20)  6        60 min
-2       1,735  108         2590 721 593 99 26 25 22 22 6                 12       17 min
-3       1,738  111         2566 720 584 72 11 10 10 0                    12       12.5 min
-======  =====  ==========  ==========================================  =======  =========
+=====  =====  ==========  ==================================================  =======  ========
+Round  Nets   Start nets  Markers after each pass                             Threads  Time
+=====  =====  ==========  ==================================================  =======  ========
+1      1,710  83          2717 760 747 173 77 64 61 61 37 ... 35 (20 passes)  6        60 min
+2      1,735  108         2590 721 593 99 26 25 22 22 6                       12       17 min
+3      1,738  111         2566 720 584 72 11 10 10 0                          12       12.5 min
+=====  =====  ==========  ==================================================  =======  ========
 
 The first round ran 20 passes. The last twelve, three of them over the
 whole die at 8 min each, took the markers only from 37 to 35, and the
@@ -129,7 +129,7 @@ of the SPEF (643 nets), so that repair estimated them:
     eco1_patch: 973 cells added, 224 removed, 1657 nets to route
 
 Its held-net route was killed by the out-of-memory handler in its
-first round, with S-E3 and the release run R-C5c (section 5) beside it,
+first round, with S-E3 and the release run R-C5c (section 6) beside it,
 and was not run again once S-E3 had shown the corner-spacing misses.
 
 E5 routed E4's patch with only the 1,270 clock nets held as special
@@ -150,7 +150,74 @@ error, and a round that ends on DRT-1231 at a held net routes that net
 in the next. The flow keeps the held-net route of E3, with its open
 corner-spacing misses.
 
-5 The rtl check again
+5 Run E6
+========
+
+E6 is ``make eco1 eco-image`` at commit c688e1b on E4's patch, 14
+threads, with make told that the frozen files and both syntheses were
+up to date (``-o``), since the build folder holds copies of them.
+
+.. code-block:: text
+
+    eco1_held_route: 93129 nets held with 1626105 shapes, 1752 nets to route, 82 of them start nets over new cells, 0 released before
+    eco1_held_route: 45 violations after detailed routing
+    eco1_held_route: 30 held nets in the markers, released for the next round
+    eco1_held_route: 4 violations after detailed routing
+    eco1_held_route: 2 held nets in the markers, released for the next round
+    eco1_held_route: 0 violations after detailed routing
+    eco1_held_merge: 1784 nets routed, 114 of them start nets, 93097 other nets as in the patched database
+    eco1_timing: routed setup -3.5 ps at SS, hold 5.6 ps at FF
+    eco1_timing: after round 1, 17 swaps setup 2.4 ps at SS, hold 5.6 ps at FF
+    finish: setup wns 2.4 ps tns 0 ps at SS, hold wns 5.6 ps at FF, extracted
+    finish: 11 load pins over 288 ps at SS, 1 of 1066 port nets over 100 um, listed in slew_nets.rpt
+
+The three rounds took 19, 17 and 14 min. With the changed start nets
+estimated, the routed database needed 17 threshold swaps, against 111 in
+E3. The port net over 100 um is still ``scan_mode_buffered461``
+(144 um): the patch hangs a copied buffer (``eco1__079305_``, 84 um to
+the west) on the net from the ``scan_mode`` pin buffer, and
+``repair_design`` leaves it alone because the flow's constraints hold
+``scan_mode`` at 0. The frozen placement stage gives such held inputs
+repeater chains of its own (``flow/place.tcl``), and the ECO stage has
+no such step yet.
+
+.. figure:: eco1_layout.png
+
+   Run E6: the 973 new cells and the 1,784 nets that the ECO routed.
+
+The project's checks on E6: the four-state run of the patched RTL
+passes, the scan shift passes on 16 of 16 chains (lengths 704 to 705,
+delays 704 to 706 cycles), the BIST simulation on 82 of 82 runs, the
+SLVT share is 1.06% (limit 32%), and the floorplan check reads 55.06%
+utilization against 52% +- 3, as in E2. The views of E6 were not made.
+
+The sign-off run S-E6 (``signoff run signoff/tenaya_dls_eco1.toml -j 8
+--record``) passed slack (90 of 90 items, setup +1.5 ps at SS and hold
++5.6 ps at FF, the figures that ``--record`` wrote to
+``runs/signoff.csv``), electrical, clocks, lvs, equiv, gatesim, mutants, ir,
+power and the other layout and function groups. It failed three:
+
+.. code-block:: text
+
+    FAIL  frozen       5 of 6 items passed, 250 s
+            fail placement: 1 changes: _141263_ (was 54.324 105.84 MX, is 53.838 105.57 R0)
+    FAIL  routing      5 of 7 items passed, 1625 s
+            fail rules/Corner_Spacing/M2: 62 in .../routing/violations.txt: _000093_ and _011012_ at 37.469 96.057 um, ...
+            fail rules/Corner_Spacing/M3: 151 in .../routing/violations.txt: _000021_ and _018949_ at 44.235 117.119 um, ...
+    FAIL  drc          3 of 5 items passed, 2004 s
+            fail rule/M2.S.6: 31 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (52.55, 98.45) ...
+            fail rule/M3.S.6: 73 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (48.73, 97.57) ...
+
+The deck confirms the corner-spacing misses of the routing check. The
+moved cell is one of the 31 start cells that E4's repair resized (30
+swaps to SLVT and one BUFx2 to BUFx3): a resized cell was left unlocked
+through legalization. The patch stage now keeps every start cell locked
+and sets a start cell that repair resized to another width back (run
+E7). A first version that held every start cell with ``dont_touch``
+stopped hold repair, which could not buffer a new scan link into a
+start flop (RSZ-3006).
+
+6 The rtl check again
 =====================
 
 The rtl item of ``signoff/pending`` was a fault of the command, so it was
@@ -168,27 +235,28 @@ the patched RTL without a partner. R-C5b had failed the same way on C5.
 The ECO's row stays, with equiv (the ECO'd netlist proved equal to the
 patched synthesis) and gatesim standing in.
 
-6 Figures
+7 Figures
 =========
 
-The table compares E2 with E3, whose route closed (E4 and E5 did not
-reach a routed database).
+The table compares E2 with E3 and E6, whose routes closed.
 
-=====================================  ==================  ==================
-Figure                                 E2 / S-E2           E3 / S-E3
-=====================================  ==================  ==================
-Cells added, removed                   982, 224            971, 224
-Start nets routed again                every one           111
-Nets routed                            every one           1,738
-Cells swapped to SLVT                  109                 111
-Setup WNS at SS                        -21.9 ps            met (S-E3), +2.3 ps (finish)
-Hold WNS at FF                         +7.1 ps             +5.5 ps (finish)
-Port nets over 100 um                  1                   1 (scan_mode_buffered461)
-Routing, sign-off                      pass                183 corner-spacing misses
-Detailed route                         40 min, 14 thr.     90 min in three rounds
-=====================================  ==================  ==================
+=====================================  ================  =====================  =====================
+Figure                                 E2 / S-E2         E3 / S-E3              E6 / S-E6
+=====================================  ================  =====================  =====================
+Cells added, removed                   982, 224          971, 224               973, 224
+Start cells moved                      0                 0                      1
+Start nets routed again                every one         111                    114
+Nets routed                            every one         1,738                  1,784
+Cells swapped to SLVT after routing    109               111                    17
+Setup WNS at SS                        -21.9 ps          +2.3 ps (finish), met  +1.5 ps (S-E6)       
+Hold WNS at FF                         +7.1 ps           +5.5 ps (finish), met  +5.6 ps (S-E6)       
+Port nets over 100 um                  1                 1                      1
+Corner-spacing misses (routing)        0                 183                    213
+Detailed route                         40 min, 14 thr.   90 min, three rounds   50 min, three rounds
+=====================================  ================  =====================  =====================
 
-Not run or open: the route of E4's patch to the end, drc, rtl, mutants
-and goals on E3 (S-E3 was stopped), the views and the project's own
-checks on E3, the ECO's release run, and one clean ``make signoff`` of
-one commit through both releases.
+Not run or open: a route that checks corner spacing against the held
+wires, a repeater for ``scan_mode_buffered461``, run E7 (the patch with
+every start cell locked) to its sign-off, the views of E3 and E6, the
+ECO's release run, and one clean ``make signoff`` of one commit through
+both releases.

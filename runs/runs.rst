@@ -446,3 +446,23 @@ and end caps.
      - 1,678 router after two passes
      - n/a
      - ``r23_eco1_held_route.rst``
+   * - E6
+     - ``make eco1`` on E4's patch: held-net route in three rounds, 17 threshold swaps, finish
+     - 93,369
+     - +2.4 (SS, extracted)
+     - 0
+     - +5.6 (FF)
+     - n/a
+     - 0 router
+     - n/a
+     - ``r23_eco1_held_route.rst``
+   * - S-E6
+     - sign-off of E6: slack met; routing and drc fail on corner spacing, frozen on one moved start cell
+     - 93,369
+     - +1.5 (sign-off, SS)
+     - 0
+     - +5.6 (FF)
+     - n/a
+     - 213 (routing), 104 (deck)
+     - n/a
+     - ``r23_eco1_held_route.rst``

@@ -29,14 +29,15 @@ Setup at SS misses on the ECO's own outputs `ahb_hrdata` [15:14] by
 wire again. The runs are recorded in `runs/r22_eco1_clipped.rst`.
 
 Since that release, the ECO stage routes only the ECO's nets, around
-the start wires held as fixed shapes (specification 10.3). Run E3 made
-the ECO so, routing 1,738 nets (111 of them start nets) with every
-other wire of C5 kept, and its sign-off run S-E3, stopped before drc,
-rtl, mutants and goals, passed slack (setup met at every corner),
-frozen, equiv, lvs, electrical, clocks and ir, and failed routing with
-183 corner-spacing misses between new and held wires, a rule that the
-router does not check against fixed wiring
-(`runs/r23_eco1_held_route.rst`).
+the start wires held as fixed shapes (specification 10.3). Run E6 made
+the ECO so with `make eco1` from C5's final files, routing 1,784 nets
+(114 of them start nets) with every other wire of C5 kept. Its sign-off
+run S-E6 passes slack (setup and hold met in every mode and corner),
+equiv, lvs, electrical, clocks, ir, gatesim and mutants, and fails
+routing and drc on 213 corner-spacing misses between new and held
+wires, a rule that the router does not check against fixed wiring, and
+frozen on one resized start cell that legalization moved
+(`runs/r23_eco1_held_route.rst`). Each stands in `signoff/pending`.
 
 **Release 1.0** is commit b75317b. Run C5 built it with one `make
 signoff` from a fresh clone into an empty build folder, and S-C5 gives
@@ -47,7 +48,7 @@ capture, run H-C5, `runs/r20_scan_hold.rst`), and the timing models were
 bounded by flat timing (run V-C5b, `runs/r21_bounded_models.rst`). The
 release run on C5 at this commit's configuration (R-C5c) gives
 **SIGNOFF PASS** with 29 groups passing and every figure of S-C5
-(`runs/r23_eco1_held_route.rst`, section 5). The runs of release 1.0 are
+(`runs/r23_eco1_held_route.rst`, section 6). The runs of release 1.0 are
 recorded in `runs/r19_c5_release.rst`.
 
 ## Targets and results
@@ -55,7 +56,9 @@ recorded in `runs/r19_c5_release.rst`.
 The table below gives each target of the specification against the
 figures of release 1.0 (run C5 and its sign-off run S-C5, whose figures
 are in `runs/signoff.csv`) and of release 1.1 (run E2, its views V-E2
-and its sign-off runs S-E2a, stopped before its end, and S-E2).
+and its sign-off runs S-E2a, stopped before its end, and S-E2). The
+ECO's rows of `runs/signoff.csv` now hold the figures of S-E6
+(`runs/r23_eco1_held_route.rst`).
 
 | Target | Limit | 1.0 | 1.1 |
 |---|---|---|---|
@@ -92,18 +95,18 @@ a 20 ps margin adds about 12,000 buffers.
 
 The table compares the release 1.0 database with its ECO as released,
 run E2 (`runs/r22_eco1_clipped.rst`), and as the stage makes it now,
-run E3 (`runs/r23_eco1_held_route.rst`).
+run E6 (`runs/r23_eco1_held_route.rst`).
 
-| Figure | C5 (release 1.0) | E2 (release 1.1) | E3 |
+| Figure | C5 (release 1.0) | E2 (release 1.1) | E6 |
 |---|---|---|---|
-| Cells added, removed, moved | n/a | 982 added, 224 removed, 0 moved, 97 start cells resized by the SLVT swaps (S-E2) | 971 added, 224 removed, 0 moved (S-E3 frozen), 111 swapped to SLVT |
-| Nets rerouted | n/a | 39,664 of the start nets (S-E2): every wire was routed again | 1,738 routed, 111 of them start nets (S-E3 was stopped before goals) |
-| Setup WNS at SS | +19.2 ps (S-C5) | -21.9 ps at `ahb_hrdata` [15:14] (S-E2) | met in S-E3, +2.3 ps at the finish stage |
-| Hold WNS at FF | +7.0 ps (S-C5) | +7.1 ps (S-E2) | +5.5 ps at the finish stage, met in S-E3 |
-| Port registers from the mean clock arrival | 44.4 ps (S-C5) | 44.8 ps (S-E2) | passed in S-E3 (clocks) |
-| Static IR drop | 1.64% (S-C5) | 1.64% (S-E2) | passed in S-E3 |
-| Routing in sign-off | clean | clean | 183 corner-spacing misses on M2 and M3 |
-| Detailed route | 49 min on 8 threads, every net | 40 min on 14 threads, every net | 90 min in three rounds on 6 and 12 threads, ECO's nets only |
+| Cells added, removed, moved | n/a | 982 added, 224 removed, 0 moved, 97 start cells resized by the SLVT swaps (S-E2) | 973 added, 224 removed, 1 moved (S-E6), 31 start cells resized in repair and 17 swapped to SLVT |
+| Nets rerouted | n/a | 39,664 of the start nets (S-E2): every wire was routed again | 1,784 routed, 114 of them start nets |
+| Setup WNS at SS | +19.2 ps (S-C5) | -21.9 ps at `ahb_hrdata` [15:14] (S-E2) | +1.5 ps (S-E6) |
+| Hold WNS at FF | +7.0 ps (S-C5) | +7.1 ps (S-E2) | +5.6 ps (S-E6) |
+| Static IR drop | 1.64% (S-C5) | 1.64% (S-E2) | passed (S-E6) |
+| Routing and DRC in sign-off | clean | clean | 213 corner-spacing misses on M2 and M3 (routing), 104 of the deck |
+| Scan shift, BIST on the final netlist | 16 of 16, 82 of 82 | 16 of 16, 82 of 82 | 16 of 16, 82 of 82 |
+| Detailed route | 49 min on 8 threads, every net | 40 min on 14 threads, every net | 50 min on 14 threads in three rounds, the ECO's nets only |
 
 ## RTL freeze
 
@@ -133,13 +136,21 @@ Open in release 1.1 (`runs/r22_eco1_clipped.rst`,
 `runs/r23_eco1_held_route.rst`):
 
 - The ECO routes its own nets around the start wires, which it holds as
-  special wiring, and closes in three rounds (run E3). The router checks
-  no corner spacing against special wiring, and sign-off found 183 such
-  misses between new and held wires on M2 and M3. Holding the start
-  wires as plain nets without guides (run E5) made each pass cover the
-  whole die and stopped on a pin without access. Until that is solved,
-  the ECO either fails routing (E3) or routes every wire again and
-  misses the goal on `nets_rerouted` (E2).
+  special wiring, and closes in three rounds (runs E3 and E6). The
+  router checks no corner spacing against special wiring, and sign-off
+  found 213 such misses between new and held wires on M2 and M3 in
+  S-E6. Holding the start wires as plain nets without guides (run E5)
+  made each pass cover the whole die and stopped on a pin without
+  access. Until that is solved, the ECO either fails routing (E6) or
+  routes every wire again and misses the goal on `nets_rerouted` (E2).
+- Repair in E6's patch resized 31 start cells, and legalization moved
+  one of them, which fails the frozen placement. The patch stage now
+  keeps every start cell locked (run E7, not finished).
+- The port net `scan_mode_buffered461` is routed to 144 um in E6 (the
+  limit of specification 7 is 100 um): the patch hangs a new buffer on
+  the `scan_mode` net, which the flow's constraints hold constant, so
+  repair leaves it alone. The frozen placement stage gives such nets
+  repeater chains of their own, and the ECO stage has no such step yet.
 - The floorplan check reads 55.06% utilization on the ECO'd database,
   0.06 points over the 52% +- 3 of the placement target (C5's routed
   database reads 54.89%). The patch adds 104 um2 of cells and removes
@@ -148,11 +159,8 @@ Open in release 1.1 (`runs/r22_eco1_clipped.rst`,
   on registers and outputs that the ECO does not touch, while it now
   passes on C5's database (R-C5c). It is listed as a fault of the
   command, and equiv and gatesim stand in.
-- The patch stage now estimates the start nets whose pins changed (run
-  E4), after E3 routed one of them, a scan-mode net, to 144 um without a
-  repeater. E4's route was not finished.
 - No single clean `make signoff` of one commit has built both releases:
-  E2 and E3 started from copies of C5's final files (review row R4-2).
+  E2 to E6 started from copies of C5's final files (review row R4-2).
 - The register unit bench `tb/unit/regs_tb.sv` reports an unknown
   response at cycle 3 under Icarus 13, on both releases (review row
   R4-7).
@@ -286,9 +294,9 @@ threshold swaps and the frozen finish stage, into `build/eco1/route`),
 its views (`make eco-views`), the project's checks on its netlist
 (`make eco-checks`), a picture of the new cells and the nets that the
 ECO routed (`make eco-image`) and its own sign-off run. The ECO stage of
-run E3 took about 4 minutes for the patch, 90 for the held-net route in
-three rounds (6 and 12 threads, about 20 GB), 3 for the threshold swaps
-and 5 for finish. If its fourth round still leaves markers, every wire
+run E6 took about 4 minutes for the patch, 50 for the held-net route in
+three rounds (14 threads, about 20 GB), 3 for the threshold swaps and 5
+for finish. If its fourth round still leaves markers, every wire
 is routed again, which takes about 40 minutes more on 14 threads and
 35 GB.
 
