@@ -850,4 +850,7 @@ Figure             Bound  Derivation
 
 Runs E1 and E2 routed every wire again and missed ``nets_rerouted`` with
 39,664 nets (``runs/r22_eco1_clipped.rst``). The held-net route of
-section 10.3 routes only the nets above (``runs/r23_eco1_held_route.rst``).
+section 10.3 routes only the nets above, 1,784 in run E6, but sign-off
+also counts the start nets that went with the removed cells and read
+1,987 (``runs/r23_eco1_held_route.rst``). The bound above leaves those
+nets out, and it stands in ``signoff/pending``.

@@ -208,6 +208,20 @@ power and the other layout and function groups. It failed three:
             fail rule/M2.S.6: 31 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (52.55, 98.45) ...
             fail rule/M3.S.6: 73 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (48.73, 97.57) ...
 
+rtl stayed open under its row (3 of 6 items, as on E2), and goals
+failed on two items:
+
+.. code-block:: text
+
+    FAIL  goals        8 of 10 items passed, 0 s
+            fail cells_moved: 1 (at most 0)
+            fail nets_rerouted: 1987 (at most 1800)
+    SIGNOFF FAIL tenaya_dls_eco1 (not signed off): 24 passed; failed: frozen, routing, drc, goals; open: rtl
+
+The count of rerouted nets is 203 over the 1,784 that the route
+touched, about the number of start nets that went with the 224 removed
+cells, which the derivation of the goal (specification 10.4) left out.
+
 The deck confirms the corner-spacing misses of the routing check. The
 moved cell is one of the 31 start cells that E4's repair resized (30
 swaps to SLVT and one BUFx2 to BUFx3): a resized cell was left unlocked
@@ -246,7 +260,7 @@ Figure                                 E2 / S-E2         E3 / S-E3              
 Cells added, removed                   982, 224          971, 224               973, 224
 Start cells moved                      0                 0                      1
 Start nets routed again                every one         111                    114
-Nets routed                            every one         1,738                  1,784
+Nets routed                            every one         1,738                  1,784 (1,987 counted)
 Cells swapped to SLVT after routing    109               111                    17
 Setup WNS at SS                        -21.9 ps          +2.3 ps (finish), met  +1.5 ps (S-E6)       
 Hold WNS at FF                         +7.1 ps           +5.5 ps (finish), met  +5.6 ps (S-E6)       

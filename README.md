@@ -35,8 +35,10 @@ the ECO so with `make eco1` from C5's final files, routing 1,784 nets
 run S-E6 passes slack (setup and hold met in every mode and corner),
 equiv, lvs, electrical, clocks, ir, gatesim and mutants, and fails
 routing and drc on 213 corner-spacing misses between new and held
-wires, a rule that the router does not check against fixed wiring, and
-frozen on one resized start cell that legalization moved
+wires, a rule that the router does not check against fixed wiring,
+frozen on one resized start cell that legalization moved, and goals on
+that cell and on `nets_rerouted` (1,987 against 1,800, since the goal's
+derivation left out the nets of the removed cells)
 (`runs/r23_eco1_held_route.rst`). Each stands in `signoff/pending`.
 
 **Release 1.0** is commit b75317b. Run C5 built it with one `make
@@ -100,7 +102,7 @@ run E6 (`runs/r23_eco1_held_route.rst`).
 | Figure | C5 (release 1.0) | E2 (release 1.1) | E6 |
 |---|---|---|---|
 | Cells added, removed, moved | n/a | 982 added, 224 removed, 0 moved, 97 start cells resized by the SLVT swaps (S-E2) | 973 added, 224 removed, 1 moved (S-E6), 31 start cells resized in repair and 17 swapped to SLVT |
-| Nets rerouted | n/a | 39,664 of the start nets (S-E2): every wire was routed again | 1,784 routed, 114 of them start nets |
+| Nets rerouted | n/a | 39,664 of the start nets (S-E2): every wire was routed again | 1,987 (S-E6): 1,784 routed, 114 of them start nets, and the nets of removed cells |
 | Setup WNS at SS | +19.2 ps (S-C5) | -21.9 ps at `ahb_hrdata` [15:14] (S-E2) | +1.5 ps (S-E6) |
 | Hold WNS at FF | +7.0 ps (S-C5) | +7.1 ps (S-E2) | +5.6 ps (S-E6) |
 | Static IR drop | 1.64% (S-C5) | 1.64% (S-E2) | passed (S-E6) |
