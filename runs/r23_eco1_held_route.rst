@@ -249,7 +249,30 @@ the patched RTL without a partner. R-C5b had failed the same way on C5.
 The ECO's row stays, with equiv (the ECO'd netlist proved equal to the
 patched synthesis) and gatesim standing in.
 
-7 Figures
+7 Run E7
+========
+
+E7 is ``make eco1 eco-image`` with ``ECO_DIR=build/eco1b`` at the
+patch stage of commit 6e0238e and its edit that locks every start cell,
+10 threads. Repair set one start cell back (``fanout1529``, BUFx2 to
+BUFx3) and kept 30 swaps to SLVT at their places. The route closed in
+two rounds of 16 min each:
+
+.. code-block:: text
+
+    eco1_held_route: 56 violations after detailed routing
+    eco1_held_route: 32 held nets in the markers, released for the next round
+    eco1_held_route: 0 violations after detailed routing
+    eco1_held_merge: 1784 nets routed, 114 of them start nets, 93097 other nets as in the patched database
+    eco1_timing: after round 1, 12 swaps setup 0.9 ps at SS, hold 6.0 ps at FF
+    finish: setup wns 0.9 ps tns 0 ps at SS, hold wns 6.0 ps at FF, extracted
+
+Its sign-off run S-E7 (on a folder that links E7's files in place of
+``build/eco1``, ``-j 12``, without ``--record``) passed frozen (the
+pending row of E6's moved cell was the only item to fail, and it is
+removed) and slack (90 of 90 items).
+
+8 Figures
 =========
 
 The table compares E2 with E3 and E6, whose routes closed.
@@ -270,7 +293,7 @@ Detailed route                         40 min, 14 thr.   90 min, three rounds   
 =====================================  ================  =====================  =====================
 
 Not run or open: a route that checks corner spacing against the held
-wires, a repeater for ``scan_mode_buffered461``, run E7 (the patch with
-every start cell locked) to its sign-off, the views of E3 and E6, the
+wires, a repeater for ``scan_mode_buffered461``, the rest of S-E7, the
+views of E3, E6 and E7, the
 ECO's release run, and one clean ``make signoff`` of one commit through
 both releases.

@@ -466,3 +466,13 @@ and end caps.
      - 213 (routing), 104 (deck)
      - n/a
      - ``r23_eco1_held_route.rst``
+   * - E7
+     - E4's patch with every start cell locked through legalization: held-net route in two rounds, 12 threshold swaps, finish
+     - 93,369
+     - +0.9 (SS, extracted)
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - 0 router
+     - n/a
+     - ``r23_eco1_held_route.rst``
