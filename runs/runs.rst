@@ -476,3 +476,13 @@ and end caps.
      - 0 router
      - n/a
      - ``r23_eco1_held_route.rst``
+   * - S-E7
+     - sign-off of E7: frozen, slack and cells_moved pass; routing, drc and nets_rerouted fail as in S-E6
+     - 93,369
+     - +0.03 (sign-off, SS)
+     - 0
+     - +6.0 (FF)
+     - n/a
+     - 190 (routing), 96 (deck)
+     - n/a
+     - ``r23_eco1_held_route.rst``

@@ -147,9 +147,10 @@ Open in release 1.1 (`runs/r22_eco1_clipped.rst`,
   routes every wire again and misses the goal on `nets_rerouted` (E2).
 - Repair in E6's patch resized 31 start cells, and legalization moved
   one of them, which failed the frozen placement. The patch stage now
-  keeps every start cell locked, and run E7 passes frozen and slack in
-  its sign-off run S-E7, whose other groups were still running at this
-  commit.
+  keeps every start cell locked, and run E7 passes frozen, slack (setup
+  met by 0.03 ps at SS) and the goal on cells_moved in its sign-off run
+  S-E7, which fails routing (190 corner-spacing misses), drc and
+  `nets_rerouted` (1,986) as S-E6 does.
 - The port net `scan_mode_buffered461` is routed to 144 um in E6 (the
   limit of specification 7 is 100 um): the patch hangs a new buffer on
   the `scan_mode` net, which the flow's constraints hold constant, so
