@@ -330,7 +330,7 @@ index 97693dd..dbc8706 100644
      with open(os.path.join(path, "rin.hex"), "w") as handle:
          for record in records_in:
 diff --git a/tb/unit/regs_tb.sv b/tb/unit/regs_tb.sv
-index ffcb72c..50d0354 100644
+index fdb05f6..2ee7318 100644
 --- a/tb/unit/regs_tb.sv
 +++ b/tb/unit/regs_tb.sv
 @@ -51,6 +51,7 @@ module regs_tb;
@@ -374,7 +374,7 @@ index ffcb72c..50d0354 100644
        'h080 >> 2: value = {18'd0, bist_fail_map, 1'b0, bist_pass, bist_done, bist_busy};
        default: begin
          if (word >= ('h084 >> 2) && word <= ('h0A8 >> 2)) begin
-@@ -369,6 +383,7 @@ module regs_tb;
+@@ -380,6 +394,7 @@ module regs_tb;
      eng_busy       = 1'($urandom);
      eng_pass       = 5'($urandom);
      eng_row        = 10'($urandom);
@@ -382,7 +382,7 @@ index ffcb72c..50d0354 100644
      stat_active    = 1'($urandom);
      fs_active      = 1'($urandom);
      bist_busy      = 1'($urandom);
-@@ -408,6 +423,8 @@ module regs_tb;
+@@ -419,6 +434,8 @@ module regs_tb;
      logic [31:0] data;
      logic [31:0] value;
      int          starts;
@@ -391,7 +391,7 @@ index ffcb72c..50d0354 100644
      if ($test$plusargs("bad_expectation")) begin
        bad_expectation = 1;
      end
-@@ -616,6 +633,34 @@ module regs_tb;
+@@ -627,6 +644,34 @@ module regs_tb;
        check(!irq, "irq not cleared");
      end
  

@@ -322,6 +322,7 @@ module regs_tb;
   bit bist_start_d = 0;
   bit error_first = 0;
   int reset_cycles = 0;
+  bit reset_seen   = 0;
 
   always @(posedge clk) begin
     cycle++;
@@ -348,7 +349,17 @@ module regs_tb;
     end else begin
       reset_cycles = 0;
     end
-    check((^{hreadyout, hresp, irq}) !== 1'bx || cycle < 3, "unknown response");
+
+    // At power-up rst_n reaches the registers through two synchronizer flops
+    // and the unit's reset copy, so ahb_irq stays unknown up to the third
+    // edge. The unknown check starts once the block is seen in reset.
+    if (rst_sync_n === 1'b0) begin
+      reset_seen = 1;
+    end
+    if (cycle == 4) begin
+      check(reset_seen, "block not in reset three edges after rst_n fell");
+    end
+    check((^{hreadyout, hresp, irq}) !== 1'bx || !reset_seen, "unknown response");
   end
 
   // ================================================================
