@@ -314,12 +314,20 @@ test or run that covers it. Bench runs are named by their plusargs
        ``cells_moved`` are derived from the patch (specification 10.4).
      - ``signoff`` goals on run S-E2
    * - R4-7
-     - The register unit bench ``tb/unit/regs_tb.sv`` reports an unknown
+     - The register unit bench ``tb/unit/regs_tb.sv`` reported an unknown
        response at cycle 3 under Icarus 13, on release 1.0 and 1.1 alike.
      - low
-     - None yet. The full-chip bench, which covers the registers and
-       ``CLIPPED``, passes.
-     - open (listed in the README)
+     - The bench was at fault, not the RTL or the simulator. Its
+       power-up window for unknown outputs still allowed for two reset
+       flops, but since each unit got its own reset copy, ``ahb_irq``
+       (``irq_q`` gated by ``rst_sync_n``) stays unknown up to the third
+       edge. The unknown check now starts once the block is seen in reset,
+       which must happen three edges after ``rst_n`` falls (interface
+       5.1). The bench's part of ``eco/clipped_rtl.patch`` was
+       regenerated to match.
+     - ``tb/unit/regs_run.sh`` passes on the frozen tree (10,123 checks)
+       and on the tree that ``make eco-source`` patches (10,246), and fails
+       with ``irq_q`` left out of the reset in ``rtl/regs_file.sv``
 
 2 Review of the architecture changes
 ====================================

@@ -166,9 +166,6 @@ Open in release 1.1 (`runs/r22_eco1_clipped.rst`,
   command, and equiv and gatesim stand in.
 - No single clean `make signoff` of one commit has built both releases:
   E2 to E6 started from copies of C5's final files (review row R4-2).
-- The register unit bench `tb/unit/regs_tb.sv` reports an unknown
-  response at cycle 3 under Icarus 13, on both releases (review row
-  R4-7).
 
 Open in release 1.0: the flow's own ECO stage routes the touched nets
 with every net's guides in place, which grew to 917,916 markers on C3,
