@@ -78,9 +78,10 @@ $(ECO_ROUTE_DIR)/eco1_patched.odb: $(ROUTE_DIR)/final.odb $(ECO_DIR)/patch.tcl f
 # take over the start nets in the way, and every wire again on its
 # guides when the last round still leaves markers
 $(ECO_ROUTE_DIR)/eco_routed.odb: $(ECO_ROUTE_DIR)/eco1_patched.odb flow/eco1_held_route.py \
-                                 flow/eco1_held_merge.py flow/eco1_route.tcl flow/config.tcl \
-                                 flow/eco1_config.tcl
-	@rm -f $@ $(ECO_ROUTE_DIR)/eco1_release.txt $(ECO_ROUTE_DIR)/eco1_held_*.log $(ECO_ROUTE_DIR)/eco1_route_all.log
+                                 flow/eco1_held_merge.py flow/eco1_def_wires.py flow/eco1_route.tcl \
+                                 flow/config.tcl flow/eco1_config.tcl
+	@rm -f $@ $(ECO_ROUTE_DIR)/eco1_release.txt $(ECO_ROUTE_DIR)/eco1_held_*.log $(ECO_ROUTE_DIR)/eco1_route_all.log \
+	  $(ECO_ROUTE_DIR)/eco1_merge_drc.rpt $(ECO_ROUTE_DIR)/eco1_special.txt
 	@rounds=$$(sed -n 's/^set eco_held_rounds *//p' flow/eco1_config.tcl); round=1; \
 	while :; do \
 	  log=$(ECO_ROUTE_DIR)/eco1_held_$$round.log; \
@@ -88,11 +89,13 @@ $(ECO_ROUTE_DIR)/eco_routed.odb: $(ECO_ROUTE_DIR)/eco1_patched.odb flow/eco1_hel
 	  status=$$?; \
 	  grep -hE "^eco1_held_route: " $$log; \
 	  if [ $$status -eq 0 ]; then \
+	    merge_log=$(ECO_ROUTE_DIR)/eco1_held_merge_$$round.log; \
 	    ECO_DIR=$(ECO_DIR) $(OPENROAD) -python -no_init -no_splash -exit flow/eco1_held_merge.py \
-	      > $(ECO_ROUTE_DIR)/eco1_held_merge.log 2>&1 \
-	      || { tail -20 $(ECO_ROUTE_DIR)/eco1_held_merge.log; exit 1; }; \
-	    grep -E "^eco1_held_merge: " $(ECO_ROUTE_DIR)/eco1_held_merge.log; \
-	    exit 0; \
+	      > $$merge_log 2>&1; \
+	    status=$$?; \
+	    grep -hE "^eco1_held_merge: " $$merge_log; \
+	    if [ $$status -eq 0 ]; then exit 0; fi; \
+	    log=$$merge_log; \
 	  fi; \
 	  if [ $$status -ne 3 ]; then tail -20 $$log; exit 1; fi; \
 	  if [ $$round -ge $$rounds ]; then break; fi; \
@@ -138,9 +141,10 @@ $(ECO_ROUTE_DIR)/eco1.png: $(ECO_ROUTE_DIR)/final.odb flow/eco1_image.py flow/la
 # The project's own scripts on the ECO'd block
 eco-checks: $(ECO_ROUTE_DIR)/final.odb
 	FOUR_STATE_RTL=$(ECO_SOURCE)/rtl FOUR_STATE_OUT=$(CURDIR)/$(ECO_DIR)/fourstate sh scripts/four_state.sh
-	CHECK_DB=$(ECO_ROUTE_DIR)/final.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(ECO_DIR)/check_floorplan.log 2>&1 || (grep -E "^(FAIL|fail|check_floorplan)" $(ECO_DIR)/check_floorplan.log; exit 1)
-	@grep -E "^(pass|check_floorplan)" $(ECO_DIR)/check_floorplan.log
+	CHECK_DB=$(ECO_ROUTE_DIR)/final.odb CHECK_UTILIZATION=report $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(ECO_DIR)/check_floorplan.log 2>&1 \
+	  || (grep -E "^(FAIL|fail|check_floorplan)" $(ECO_DIR)/check_floorplan.log; exit 1)
+	@grep -E "^(pass|info|check_floorplan)" $(ECO_DIR)/check_floorplan.log
 	CHECK_DB=$(ECO_ROUTE_DIR)/final.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_vt.tcl
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(ECO_ROUTE_DIR)/final.v CHAINS=$(ECO_DIR)/scan_chains.txt \
 	  SCAN_SIM_DIR=$(ECO_DIR)/scan

@@ -54,3 +54,9 @@ set eco_vt_rounds 6
 # closed in the third.
 set eco_held_end_iteration 8
 set eco_held_rounds        4
+
+# Held start nets with a shape within this distance, in um, of the
+# guides of the nets to route keep their wires as FIXED, so that the
+# router checks corner spacing against them; the rest are held as
+# special nets. Two global-route cells (0.57 um each).
+set eco_held_guard 1.14

@@ -10,6 +10,9 @@ import time
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco1_def_wires import WireError, encode_wire, net_statements  # noqa: E402
+
 start_time = time.time()
 tech = Tech()
 design = Design(tech)
@@ -33,32 +36,6 @@ db_tech = block.getTech()
 route_nets = open(f"{route_dir}/eco1_routed_nets.txt").read().split()
 
 
-def net_statements(def_file, names=None, digest=False):
-    """The NETS statements of the named nets (all nets without names),
-    each as its list of tokens or as a digest of them"""
-    statements = {}
-    tokens = None
-    in_nets = False
-    with open(def_file) as stream:
-        for line in stream:
-            if line.startswith("NETS "):
-                in_nets = True
-                continue
-            if not in_nets:
-                continue
-            if line.startswith("END NETS"):
-                break
-            words = line.split()
-            if words[:1] == ["-"]:
-                tokens = words if names is None or words[1] in names else None
-            elif tokens is not None:
-                tokens.extend(words)
-            if tokens is not None and tokens[-1] == ";":
-                statements[tokens[1]] = hash(" ".join(tokens)) if digest else tokens
-                tokens = None
-    return statements
-
-
 # ==================================================================
 # Wires
 # ==================================================================
@@ -78,63 +55,11 @@ for name in route_nets:
     if net is None:
         fail(f"no net {name} in the patched database")
     if net.getWire() is not None:
-        odb.dbWire_destroy(net.getWire())
         cleared += 1
-
-    tokens = routed[name]
-    if "ROUTED" not in tokens:
-        continue
-    start = tokens.index("ROUTED") + 1
-    rule = net.getNonDefaultRule()
-    wire = odb.dbWire_create(net)
-    encoder = odb.dbWireEncoder()
-    encoder.begin(wire)
-    x = y = None
-    index = start
-    new_path = True
-    while index < len(tokens) and tokens[index] not in ("+", ";"):
-        token = tokens[index]
-        if new_path:
-            layer = db_tech.findLayer(token)
-            if layer is None:
-                fail(f"{name}: unknown layer {token}")
-            index += 1
-            if tokens[index] in ("TAPER", "TAPERRULE"):
-                fail(f"{name}: tapered path")
-            if rule is not None:
-                encoder.newPath(layer, "ROUTED", rule.getLayerRule(layer))
-            else:
-                encoder.newPath(layer, "ROUTED")
-            new_path = False
-            continue
-        if token == "NEW":
-            new_path = True
-        elif token == "(":
-            end = tokens.index(")", index)
-            values = tokens[index + 1:end]
-            x = x if values[0] == "*" else int(values[0])
-            y = y if values[1] == "*" else int(values[1])
-            if len(values) == 3:
-                encoder.addPoint(x, y, int(values[2]))
-            else:
-                encoder.addPoint(x, y)
-            index = end
-        elif token == "RECT":
-            values = [int(value) for value in tokens[index + 2:index + 6]]
-            encoder.addRect(*values)
-            index += 6
-        elif token in ("MASK", "VIRTUAL"):
-            fail(f"{name}: {token} in its routing")
-        else:
-            via = db_tech.findVia(token)
-            if via is not None:
-                encoder.addTechVia(via)
-            elif block.findVia(token) is not None:
-                encoder.addVia(block.findVia(token))
-            else:
-                fail(f"{name}: unknown via {token}")
-        index += 1
-    encoder.end()
+    try:
+        encode_wire(block, net, routed[name], "ROUTED")
+    except WireError as error:
+        fail(str(error))
 
 # ==================================================================
 # Check
@@ -163,7 +88,81 @@ for name, statement in before.items():
 if changed:
     fail(f"{len(changed)} held nets changed in the merge, {changed[:5]}")
 
-tcl(f"write_db {route_dir}/eco_routed.odb")
 print(f"eco1_held_merge: {len(route_nets)} nets routed, {cleared} of them start nets, "
       f"{held} other nets as in the patched database", flush=True)
+
+# ==================================================================
+# Router's check
+# ==================================================================
+
+# The router's own check on the merged wires, over the routed nets and
+# a margin, with every net as plain wiring again. It finds what the
+# route could not see, such as corner spacing to held nets that stayed
+# special: those nets are routed again in the next round.
+xs = []
+ys = []
+for name in route_nets:
+    tokens = routed[name]
+    for index, token in enumerate(tokens):
+        if token == "(" and tokens[index + 1] != "*" and tokens[index + 1].lstrip("-").isdigit():
+            xs.append(int(tokens[index + 1]))
+        if token == "(" and tokens[index + 2] != "*" and tokens[index + 2].lstrip("-").isdigit():
+            ys.append(int(tokens[index + 2]))
+if not xs or not ys:
+    fail("no routed points to check around")
+margin = 2 * block.getDefUnits()
+die = block.getDieArea()
+check_box = [max(die.xMin(), min(xs) - margin), max(die.yMin(), min(ys) - margin),
+             min(die.xMax(), max(xs) + margin), min(die.yMax(), max(ys) + margin)]
+drc_file = f"{route_dir}/eco1_merge_drc.rpt"
+tcl(f"set_thread_count {tcl('set thread_count')}")
+status = tcl(f"catch {{drt::check_drc -box {{{' '.join(str(value) for value in check_box)}}} "
+             f"-output_file {drc_file} -marker_name eco1_merge}} ::eco1_result")
+if status != "0":
+    fail(f"check_drc failed: {tcl('set ::eco1_result')}")
+
+markers = []
+with open(drc_file) as stream:
+    lines = stream.read().splitlines()
+for index, line in enumerate(lines):
+    if not line.startswith("violation type:"):
+        continue
+    if index + 2 >= len(lines) or not lines[index + 1].strip().startswith("srcs:") \
+            or not lines[index + 2].strip().startswith("bbox"):
+        fail(f"unparsed marker in {drc_file} at line {index + 1}")
+    sources = [word[4:] for word in lines[index + 1].split()[1:] if word.startswith("net:")]
+    markers.append((line.split(":", 1)[1].strip(), sources, lines[index + 2].strip()))
+
+release_file = f"{route_dir}/eco1_release.txt"
+released = set(open(release_file).read().split()) if os.path.exists(release_file) else set()
+blocking = set()
+between_routed = []
+elsewhere = 0
+for kind, sources, where in markers:
+    if not any(name in wanted for name in sources):
+        elsewhere += 1
+        continue
+    held_sources = [name for name in sources if name not in wanted and block.findNet(name) is not None
+                    and block.findNet(name).getSigType() not in ("POWER", "GROUND")]
+    if held_sources:
+        blocking.update(held_sources)
+    else:
+        between_routed.append(f"{kind} {' '.join(sources)} {where}")
+print(f"eco1_held_merge: check_drc over {[round(value / block.getDefUnits(), 1) for value in check_box]} um: "
+      f"{len(markers)} markers, {len(markers) - elsewhere} on routed nets, {elsewhere} elsewhere "
+      f"(cut wires at the box's edge)", flush=True)
+# A marker with one routed net alone is mostly a wire cut at the edge
+# of one of the check's own tiles; sign-off judges those places
+if between_routed:
+    print(f"eco1_held_merge: {len(between_routed)} markers on routed nets without a held net, "
+          f"left for sign-off, first {between_routed[0]}", flush=True)
+if blocking:
+    with open(release_file, "w") as stream:
+        stream.write("\n".join(sorted(released | blocking)) + "\n")
+    print(f"eco1_held_merge: {len(blocking)} held nets in the markers, released for the next round",
+          flush=True)
+    print(f"eco1_held_merge: runtime {time.time() - start_time:.0f} s", flush=True)
+    sys.exit(3)
+
+tcl(f"write_db {route_dir}/eco_routed.odb")
 print(f"eco1_held_merge: runtime {time.time() - start_time:.0f} s", flush=True)

@@ -11,6 +11,9 @@ import time
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco1_def_wires import encode_wire, net_statements  # noqa: E402
+
 start_time = time.time()
 tech = Tech()
 design = Design(tech)
@@ -55,6 +58,10 @@ added_cells = set(open(f"{eco_dir}/added_cells.txt").read().split())
 released = set()
 if os.path.exists(release_file):
     released = set(open(release_file).read().split())
+special_file = f"{route_dir}/eco1_special.txt"
+forced_special = set()
+if os.path.exists(special_file):
+    forced_special = set(open(special_file).read().split())
 
 # ==================================================================
 # Wire patches
@@ -164,17 +171,14 @@ def shape_crosses_new_cell(shape):
 
 
 # ==================================================================
-# Held nets
+# Nets to route
 # ==================================================================
 
-# Every routed start net that the ECO left alone becomes a special net
-# whose shapes are its own wires, so that the router leaves them in place
-# and routes only the rest. Note that the router then checks no
-# corner spacing against them (run E3).
+# New nets, start nets whose wires the patch dropped, start wires over
+# new cells' pins and the nets that an earlier round released
 route_nets = []
-held = 0
+held_shapes = {}
 crossing = 0
-shape_count = 0
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
         continue
@@ -193,22 +197,7 @@ for net in block.getNets():
         odb.dbWire_destroy(wire)
         route_nets.append(net.getName())
         continue
-    held += 1
-    special_wire = odb.dbSWire_create(net, "ROUTED")
-    for via, layer, origin, box in shapes:
-        if via is not None:
-            odb.dbSBox_create(special_wire, via, *origin, "NONE")
-        else:
-            odb.dbSBox_create(special_wire, layer, *box, "NONE")
-        shape_count += 1
-    for layer_name, x1, y1, x2, y2 in patches.get(net.getName(), ()):
-        odb.dbSBox_create(special_wire, db_tech.findLayer(layer_name), x1, y1, x2, y2, "NONE")
-        shape_count += 1
-    odb.dbWire_destroy(wire)
-    net.setSpecial()
-
-report(f"{held} nets held with {shape_count} shapes, {len(route_nets)} nets to route, "
-       f"{crossing} of them start nets over new cells, {len(released)} released before")
+    held_shapes[net.getName()] = shapes
 
 # ==================================================================
 # Guides
@@ -219,6 +208,7 @@ report(f"{held} nets held with {shape_count} shapes, {len(route_nets)} nets to r
 wanted = set(route_nets)
 scratch_guides = f"{route_dir}/eco1_held_guides.txt"
 missing = set(wanted)
+guide_boxes = []
 with open(guide_file) as source, open(scratch_guides, "w") as target:
     keep = False
     for line in source:
@@ -228,6 +218,9 @@ with open(guide_file) as source, open(scratch_guides, "w") as target:
             missing.discard(text)
         if keep:
             target.write(line)
+            words = text.split()
+            if len(words) == 5:
+                guide_boxes.append(tuple(int(word) for word in words[:4]))
 # A net that the incremental global route left without guides (a short
 # net between two new buffers, say) gets one box over its pins on every
 # signal layer
@@ -253,9 +246,80 @@ with open(scratch_guides, "a") as target:
         for layer_name in layer_names[first:last + 1]:
             target.write(f"{x1} {y1} {x2} {y2} {layer_name}\n")
         target.write(")\n")
+        guide_boxes.append((x1, y1, x2, y2))
         unguided.append(name)
 if unguided:
     report(f"{len(unguided)} nets without guides get a box over their pins, {unguided[:5]}")
+
+# ==================================================================
+# Held nets
+# ==================================================================
+
+# Every other routed start net keeps its wires. The router checks no
+# corner spacing against special wiring (runs E3 to E7: 183 to 213
+# misses in sign-off), so a held net with a shape within the guard of
+# the guides of the nets to route keeps its own wire, written again as
+# FIXED: the router then checks every rule against it and rips up no
+# fixed net. The held nets further away become special nets of their own
+# shapes, which keeps the router's work to the routed region.
+guard = round(float(tcl("set eco_held_guard")) * block.getDefUnits())
+guard_buckets = {}
+for x1, y1, x2, y2 in guide_boxes:
+    box = (x1 - guard, y1 - guard, x2 + guard, y2 + guard)
+    for bx in range(box[0] // bucket, box[2] // bucket + 1):
+        for by in range(box[1] // bucket, box[3] // bucket + 1):
+            guard_buckets.setdefault((bx, by), []).append(box)
+
+
+def in_guard(x1, y1, x2, y2):
+    for bx in range(x1 // bucket, x2 // bucket + 1):
+        for by in range(y1 // bucket, y2 // bucket + 1):
+            for a1, b1, a2, b2 in guard_buckets.get((bx, by), ()):
+                if x1 <= a2 and a1 <= x2 and y1 <= b2 and b1 <= y2:
+                    return True
+    return False
+
+
+fixed_names = set()
+for name, shapes in held_shapes.items():
+    if name in forced_special:
+        continue
+    boxes = [shape[3] for shape in shapes] + [patch[1:] for patch in patches.get(name, ())]
+    if any(in_guard(*box) for box in boxes):
+        fixed_names.add(name)
+fixed_statements = net_statements(patched_def, fixed_names)
+if set(fixed_statements) != fixed_names:
+    raise RuntimeError(f"{len(fixed_names - set(fixed_statements))} held nets missing from the patched DEF")
+
+special = 0
+shape_count = 0
+for name, shapes in held_shapes.items():
+    net = block.findNet(name)
+    if name in fixed_names:
+        # The same wire as FIXED: its shapes must stay exactly as they were
+        encode_wire(block, net, fixed_statements[name], "FIXED")
+        if sorted(shape[3] for shape in wire_shapes(net.getWire())) != sorted(shape[3] for shape in shapes):
+            raise RuntimeError(f"held net {name} changed shape when written as FIXED")
+        continue
+    special += 1
+    special_wire = odb.dbSWire_create(net, "ROUTED")
+    for via, layer, origin, box in shapes:
+        if via is not None:
+            odb.dbSBox_create(special_wire, via, *origin, "NONE")
+        else:
+            odb.dbSBox_create(special_wire, layer, *box, "NONE")
+        shape_count += 1
+    for layer_name, x1, y1, x2, y2 in patches.get(name, ()):
+        odb.dbSBox_create(special_wire, db_tech.findLayer(layer_name), x1, y1, x2, y2, "NONE")
+        shape_count += 1
+    odb.dbWire_destroy(net.getWire())
+    net.setSpecial()
+held_names = set(held_shapes)
+
+report(f"{len(held_shapes)} nets held: {len(fixed_names)} as FIXED wires within "
+       f"{guard / block.getDefUnits():.2f} um of the guides, {special} as special nets with "
+       f"{shape_count} shapes; {len(route_nets)} nets to route, {crossing} of them start nets "
+       f"over new cells, {len(released)} released before")
 tcl(f"read_guides {scratch_guides}")
 
 # ==================================================================
@@ -264,22 +328,35 @@ tcl(f"read_guides {scratch_guides}")
 
 tcl(f"set_thread_count {tcl('set thread_count')}")
 tcl(f"set_routing_layers -signal {tcl('set signal_layers')} -clock {tcl('set clock_layers')}")
-# A pin that a held wire leaves without access stops the router
-# (DRT-1231), and its net is routed again in the next round
+# A pin without an access point stops the router (DRT-1231). The
+# message names the pin only in the log, which is copied for that. A
+# held FIXED net's pin so stopped the first round of run E8: that net is
+# held as a special net in the next round, and any other held net is
+# routed again.
+drt_log = f"{route_dir}/eco1_held_drt.log"
+tcl(f"utl::teeFileBegin {drt_log}")
 try:
     tcl(f"detailed_route -output_drc {drc_report} -droute_end_iter {end_iteration} -verbose 1")
 except RuntimeError as error:
-    match = re.search(r"Pin (\S+) does not have access point", str(error))
+    tcl("utl::teeFileEnd")
+    match = re.search(r"Pin (\S+) does not have access point", open(drt_log).read())
     if not match:
         raise
     inst_name, term_name = match.group(1).rsplit("/", 1)
     net = block.findInst(inst_name).findITerm(term_name).getNet()
-    if net is None or not net.isSpecial():
+    if net is None or net.getName() not in held_names:
         raise
-    with open(release_file, "w") as stream:
-        stream.write("\n".join(sorted(released | {net.getName()})) + "\n")
-    report(f"no access to pin {match.group(1)}, its net {net.getName()} released for the next round")
+    if net.getName() in fixed_names:
+        with open(special_file, "w") as stream:
+            stream.write("\n".join(sorted(forced_special | {net.getName()})) + "\n")
+        report(f"no access to pin {match.group(1)}, its net {net.getName()} held as a special net "
+               f"in the next round")
+    else:
+        with open(release_file, "w") as stream:
+            stream.write("\n".join(sorted(released | {net.getName()})) + "\n")
+        report(f"no access to pin {match.group(1)}, its net {net.getName()} released for the next round")
     sys.exit(3)
+tcl("utl::teeFileEnd")
 violations = int(tcl("drt::detailed_route_num_drvs"))
 report(f"{violations} violations after detailed routing")
 
@@ -345,7 +422,7 @@ if violations > 0:
                     if source.startswith("net:"):
                         name = source[4:]
                         net = block.findNet(name)
-                        if net is not None and net.isSpecial() and net.getSigType() not in ("POWER", "GROUND"):
+                        if net is not None and name in held_names:
                             blocking.add(name)
     with open(release_file, "w") as stream:
         stream.write("\n".join(sorted(released | blocking)) + "\n")

@@ -344,6 +344,52 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A held input (set_case_analysis in the sign-off modes) reaches its
+# loads over the repeater chain of flow/place.tcl, since repair leaves
+# constant nets alone. A new cell on such an input is placed by its other
+# neighbours and then takes the chain's nearest net (run E6 left a new
+# scan_mode buffer on the pin buffer's net, 144 um from it).
+proc held_chain {port_name} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port_name] getNet]
+  set pin_buffer [[lindex [$port_net getITerms] 0] getInst]
+  set chain {}
+  set net [[$pin_buffer findITerm Y] getNet]
+  set driver $pin_buffer
+  while {$net ne "NULL"} {
+    lappend chain [list $net $driver]
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      if {[string match "${port_name}_repeater*" [[$iterm getInst] getName]]} {
+        set driver [$iterm getInst]
+        set next [[$driver findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return $chain
+}
+
+set held_chains [dict create]
+set held_nets   [dict create]
+foreach port_name $held_inputs {
+  set chain [held_chain $port_name]
+  dict set held_chains $port_name $chain
+  foreach link $chain {
+    dict set held_nets [[lindex $link 0] getName] $port_name
+  }
+}
+set held_iterms {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $held_nets [$net getName]]} {
+      lappend held_iterms [list $iterm [dict get $held_nets [$net getName]]]
+    }
+  }
+}
+
 set fixed_points [dict create]
 set neighbours   [dict create]
 foreach inst $new_insts {
@@ -353,6 +399,7 @@ foreach inst $new_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[dict exists $held_nets [$net getName]]} continue
     if {[llength [$net getITerms]] > 50} continue
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
@@ -436,6 +483,29 @@ proc unlock_cells {locked} {
 set locked [lock_start_cells]
 detailed_placement
 unlock_cells $locked
+
+foreach entry $held_iterms {
+  lassign $entry iterm port_name
+  lassign [inst_center [$iterm getInst]] x y
+  set best ""
+  set best_distance 0
+  foreach link [dict get $held_chains $port_name] {
+    lassign $link net driver
+    lassign [inst_center $driver] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $best
+  }
+  puts [format "eco1_patch: %s/%s takes %s of the %s chain, %.1f um from its driver" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $port_name \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
 
 # ==================================================================
 # Clock

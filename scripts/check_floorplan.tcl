@@ -92,7 +92,16 @@ set core_area $core_area_um2
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set message [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, L core %.0f um2), target %.0f%% +- %.0f" \
   [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $util_target}] [expr {100 * $util_tolerance}]]
-if {abs($utilization - $util_target) > $util_tolerance} {
+# The target holds the placed database before the clock tree
+# (specification 9.1); the tree and repair raise it later. A routed
+# database without a placement stage of its own, such as the ECO's, has
+# its utilization reported only (CHECK_UTILIZATION=report).
+set util_mode [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : "judge"}]
+if {$util_mode eq "report"} {
+  puts "info $message, reported only: the target holds the placed database"
+} elseif {$util_mode ne "judge"} {
+  fail "CHECK_UTILIZATION is '$util_mode', not judge or report"
+} elseif {abs($utilization - $util_target) > $util_tolerance} {
   fail $message
 } else {
   pass $message
