@@ -625,6 +625,10 @@ gave 50.9% (run P7). At RTL freeze the outline was sized from the placed
 database of run P7, whose cells take 11,164 um2 and macros 13,343 um2.
 With the core C = (S - 0.54)^2 - (S / 2)^2, a fill of 52% needs C =
 47,129 um2, so S is 251.4 um. The die area is 0.75 S^2 = 47,402 um2.
+The clock tree and repair raise the figure after placement (54.89% on
+the routed database of run C5). The floorplan check judges the placed
+database against 52% +- 3 and only reports the figure of a routed
+database that has no placement stage of its own, such as the ECO's.
 
 9.2 Macros
 ----------
@@ -756,6 +760,14 @@ clock at each change of key, as scan insertion does. A new flop takes
 the scan enable of the nearest start scan flop, since its chain
 neighbour can lie 150 um away. The chain file is written anew.
 
+Repair leaves alone the nets that case analysis holds constant, so the
+placement stage gives ``scan_mode`` a chain of repeaters to its loads. A
+new cell on such an input is placed by its other neighbours and then
+takes the chain's net whose driver is nearest. In run E6 a new
+``scan_mode`` buffer hung on the pin buffer's net, which grew to 144 um
+against the 100 um of section 7. In run E8 it takes the last repeater's
+net, 3.2 um from that repeater.
+
 10.3 Repair and route
 ---------------------
 
@@ -776,36 +788,56 @@ in the frozen flow, and every fill cell that stands where a start fill
 cell of the same master stood takes back its name. Every net whose pins
 changed or moved loses its wires.
 
-The detailed router cannot be told to leave a routed net alone. A wire
-of type FIXED or a ``dont_touch`` net is ripped up like any other, and
-the router lays wires for every net that has guides, over the wires that
-routed nets keep. That was the cause of the 917,916 markers of the ECO
-stage's first route in run E-C3. With only the unrouted nets' guides
-kept, the route of run E1 stalled at 265 markers, most of them start
-wires over new cells, so E1 and E2 routed every wire again.
+The detailed router rips up and lays again any net that it meets with
+wires of type ROUTED, and a ``dont_touch`` net too. That was the cause
+of the 917,916 markers of the ECO stage's first route in run E-C3. With
+only the unrouted nets' guides kept, the route of run E1 stalled at 265
+markers, most of them start wires over new cells, so E1 and E2 routed
+every wire again. A net whose wire paths are encoded as FIXED, however,
+is never ripped up, and the router still checks every rule against it.
 
 ``flow/eco1_held_route.py`` routes the ECO's nets in a scratch session
-read from the patched DEF. Every start net that keeps its wires becomes
-a special net whose shapes are exactly its wires, vias and patches, and
-the router leaves special wiring in place. It routes the remaining nets
-on the guides of the patch stage's global route, which was made with
-the clocks known, so the clock leaves keep to their layers. A start net
-with a shape on M1 or M2 within spacing of a new cell's pins or
-obstructions would short to the cell, so it is routed again as well. A
-round that ends with markers on held nets, or stops on a pin that a held
-wire leaves without access, routes those nets too in the next, for at
-most four rounds of eight passes. The router checks no corner spacing
-against special wiring, and sign-off found 183 such misses on M2 and M3
-between new and held wires in run E3 (``runs/r23_eco1_held_route.rst``).
-Held as plain nets without guides instead (run E5), the start wires are
-checked, but each pass then covers every net of the die (10 min on 10
-threads), and the router ripped up start nets at markers until a scan
-enable pin lost its access.
-``flow/eco1_held_merge.py`` then writes the routed nets' wires into the
-patched database from the router's DEF, since ``read_def -incremental``
-reads no wires, and checks that the database gives back the router's DEF
-for those nets and the patched DEF for every other net. If the last round still has markers, ``flow/eco1_route.tcl``
-routes every wire again on its guides.
+read from the patched DEF. The nets to route are the new nets, the start
+nets whose pins changed, and the start nets with a shape on M1 or M2
+within spacing of a new cell's pins or obstructions, which would short
+to the cell. They are routed on the guides of the patch stage's global
+route, which was made with the clocks known, so the clock leaves keep to
+their layers. Every other start net is held with its own wires, in one
+of two ways:
+
+=============  =====================================  ==================================
+Held as        Which start nets                       What the router does
+=============  =====================================  ==================================
+FIXED wires    a shape within 1.14 um (two global-    checks every rule against them
+               route cells) of the guides of the      and never rips them up
+               nets to route
+special nets   every other, and any whose pin         leaves them in place, skips their
+               stopped the router (DRT-1231)          pins, checks no corner spacing
+=============  =====================================  ==================================
+
+Held as special nets only, as in runs E3 to E7, the start wires were
+never checked for corner spacing, and sign-off found 183 to 213 such
+misses on M2 and M3 between new and held wires
+(``runs/r23_eco1_held_route.rst``). Held as plain routed nets without
+guides (run E5), each pass covered every net of the die and the router
+ripped up start nets at markers until a scan enable pin lost its access.
+The FIXED nets cost about twice the router's memory (36 GB on 14
+threads) and time of special ones.
+
+A round that ends with markers on held nets routes those nets too in
+the next, and a FIXED net whose pin the router finds without an access
+point is held as a special net in the next, for at most four rounds of
+eight passes. ``flow/eco1_held_merge.py`` then writes the routed nets'
+wires into the patched database from the router's DEF, since
+``read_def -incremental`` reads no wires, and checks that the database
+gives back the router's DEF for those nets and the patched DEF for every
+other net. Last, the router's own ``check_drc`` runs over the routed
+nets with every net as plain wiring again. A held net in one of its
+markers is routed in another round. On the wires of run E7 it found 245
+markers on routed nets and released 175 held nets. Run E8 took six
+rounds, and its sign-off found no corner-spacing miss. If the last round
+still has markers, ``flow/eco1_route.tcl`` routes every wire again on
+its guides.
 
 ``flow/eco1_timing.tcl`` then extracts the routed database and swaps the
 LVT and RVT cells of the data paths within 10 ps of setup at SS to SLVT
@@ -841,16 +873,19 @@ Figure             Bound  Derivation
                           ``ahb_hrdata`` [15:14], and the flow's buffers
                           among them
 ``cells_moved``    0      start cells are locked in every legalization
-``nets_rerouted``  1800   the nets of the new cells and of the rewired start
-                          pins, with the clock leaves and scan links that take
-                          new pins (1,657 in run E4), the start nets with M1
-                          or M2 wires at new cells (82) and those that the
-                          route's rounds take over (32 in run E6)
+``nets_rerouted``  2100   the 973 new nets, one for each new cell and port
+                          buffer, the 697 start nets whose pins changed
+                          (rewired pins, clock leaves and scan links), the 85
+                          start nets with M1 or M2 wires at new cells, the 224
+                          start nets that go with the removed cells, and
+                          the rest, 121, for held nets that the route's
+                          rounds take over (32 in run E7)
 =================  =====  =====================================================
 
 Runs E1 and E2 routed every wire again and missed ``nets_rerouted`` with
-39,664 nets (``runs/r22_eco1_clipped.rst``). The held-net route of
-section 10.3 routes only the nets above, 1,784 in run E6, but sign-off
-also counts the start nets that went with the removed cells and read
-1,987 (``runs/r23_eco1_held_route.rst``). The bound above leaves those
-nets out, and it stands in ``signoff/pending``.
+39,664 nets (``runs/r22_eco1_clipped.rst``). The first bound, 1,800, was
+derived from the routed nets alone (1,784 in run E6). Sign-off also
+counts the start nets that went away with the removed cells, and read
+1,987 on run E6. The bound above counts them, from the figures of run
+E7, whose patch differs from that of E8 only in the ``scan_mode`` net.
+Sign-off counted 1,959 on run E8.

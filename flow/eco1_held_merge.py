@@ -149,14 +149,20 @@ for kind, sources, where in markers:
     else:
         between_routed.append(f"{kind} {' '.join(sources)} {where}")
 print(f"eco1_held_merge: check_drc over {[round(value / block.getDefUnits(), 1) for value in check_box]} um: "
-      f"{len(markers)} markers, {len(markers) - elsewhere} on routed nets, {elsewhere} elsewhere "
-      f"(cut wires at the box's edge)", flush=True)
+      f"{len(markers)} markers, {len(markers) - elsewhere} on routed nets, {elsewhere} on other nets only",
+      flush=True)
 # A marker with one routed net alone is mostly a wire cut at the edge
 # of one of the check's own tiles; sign-off judges those places
 if between_routed:
     print(f"eco1_held_merge: {len(between_routed)} markers on routed nets without a held net, "
           f"left for sign-off, first {between_routed[0]}", flush=True)
-if blocking:
+# ECO1_MERGE_RELEASE=0 keeps the wires as they are, for a look at a
+# round's wires in sign-off
+release = os.environ.get("ECO1_MERGE_RELEASE", "1") != "0"
+if blocking and not release:
+    print(f"eco1_held_merge: {len(blocking)} held nets in the markers, kept as they are "
+          f"(ECO1_MERGE_RELEASE=0): {' '.join(sorted(blocking))}", flush=True)
+if blocking and release:
     with open(release_file, "w") as stream:
         stream.write("\n".join(sorted(released | blocking)) + "\n")
     print(f"eco1_held_merge: {len(blocking)} held nets in the markers, released for the next round",

@@ -360,6 +360,17 @@ tcl("utl::teeFileEnd")
 violations = int(tcl("drt::detailed_route_num_drvs"))
 report(f"{violations} violations after detailed routing")
 
+# The merge takes the held nets from the patched database, so a FIXED
+# wire that the router changed would be lost; the count shows whether
+# it ever does
+moved = []
+for name in sorted(fixed_names):
+    wire = block.findNet(name).getWire()
+    if wire is None or sorted(shape[3] for shape in wire_shapes(wire)) \
+            != sorted(shape[3] for shape in held_shapes[name]):
+        moved.append(name)
+report(f"{len(moved)} FIXED held nets changed by the router{', ' + str(moved[:5]) if moved else ''}")
+
 # ==================================================================
 # Routed nets
 # ==================================================================

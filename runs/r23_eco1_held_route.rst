@@ -4,7 +4,7 @@
 .. ------------------------------------------------------------------
 
 ====================================================
-Runs E3 to E7: the ECO's route with held start wires
+Runs E3 to E8: the ECO's route with held start wires
 ====================================================
 
 Runs E1 and E2 routed every wire of the ECO'd database again, because
@@ -291,28 +291,169 @@ The one corner-spacing miss on M4 lies between two start nets beside the
 ECO's wires, and has a pending row of its own. Setup at SS is met by
 0.03 ps only.
 
-8 Figures
+8 Run E8: held wires as FIXED
+=============================
+
+E8 holds the start nets within 1.14 um of the guides of the nets to
+route as their own wires, written again with every path FIXED, and the
+rest as special nets (specification 10.3). The router's database reader
+marks a net fixed when its first wire path is FIXED, and then checks
+every rule against it, corner spacing included, but does not rip it up.
+In rounds 5 and 6 of E8, whose script counted
+them, the route kept every FIXED wire as it was:
+
+.. code-block:: text
+
+    eco1_held_route: 0 FIXED held nets changed by the router
+
+The patch is that of E7 with the new step for held inputs, which gives
+the new ``scan_mode`` buffer the last repeater's net:
+
+.. code-block:: text
+
+    eco1_patch: eco1__079305_/A takes scan_mode_repeated617 of the scan_mode chain, 3.2 um from its driver
+    eco1_patch: after repair setup 19.2 ps at SS, hold 5.1 ps at FF, 0 slew and 0 capacitance misses
+    eco1_patch: 971 cells added, 224 removed, 1614 nets to route
+
+The first round stopped in its third pass on a pin without an access
+point, the scan enable of a start flop beside the new ``CLIPPED``
+register:
+
+.. code-block:: text
+
+    [ERROR DRT-1231] Pin u_regs.u_file.gain_q\[9\]_reg/SE does not have access point
+    eco1_held_route: no access to pin u_regs.u_file.gain_q\[9\]_reg/SE, its net net3482 held as a special net in the next round
+
+The router reports only ``DRT-1231`` to the script, so the script now
+copies the router's log (``utl::teeFileBegin``) to find the pin. The
+router skips the pins of special nets, and the pin of a FIXED net is
+met only when a marker's repair reaches it. Holding that one net as a
+special net cleared the stop. The rounds on 14 threads:
+
+=====  =====  ======  ======================================  ==========  ======
+Round  Nets   FIXED   Markers after each pass                 Released    Time
+=====  =====  ======  ======================================  ==========  ======
+1      1,713  32,600  4172 473, stopped on DRT-1231           1 special   26 min
+2      1,713  32,599  4129 464 332 121 67 52 47 47 33         26          39 min
+3      1,739  33,654  4097 497 348 57 6 3 2 2 1               1           33 min
+4      1,740  33,653  4185 434 291 45 10 3 2 2 0              7 (check)   40 min
+5      1,747  34,381  4106 367 278 59 26 20 20 1 1            1           36 min
+6      1,748  34,380  4047 434 335 43 11 9 9 0                2 (check)   39 min
+=====  =====  ======  ======================================  ==========  ======
+
+Round 4 closed, and the router's ``check_drc`` on the merged wires then
+found 9 markers between routed nets and 7 held special nets, 5 of them
+corner spacing, against 245 markers on E7's wires:
+
+.. code-block:: text
+
+    eco1_held_merge: 1740 nets routed, 112 of them start nets, 93139 other nets as in the patched database
+    eco1_held_merge: check_drc over [0.0, 0.0, 222.4, 215.6] um: 818 markers, 68 on routed nets, 750 elsewhere (cut wires at the box's edge)
+    eco1_held_merge: 59 markers on routed nets without a held net, left for sign-off, first Metal Spacing net277 bbox = (54.1670, 103.7520) - (54.1750, 103.7700) on Layer M2
+    eco1_held_merge: 7 held nets in the markers, released for the next round
+
+The 59 markers on one routed net alone lie mostly on a few lines (20 at
+y = 103.75 um, 13 at y = 111.71 um), which points to wires cut at the
+edges of the check's own tiles; sign-off judges those places. The FIXED wires take about twice the memory (36 GB) and time of
+special ones: a pass over the die took 8 to 12 min where E7's took 3.5.
+Each round routes every ECO net again from its guides, so every round
+can leave a marker of its own, and six rounds ran out while the check
+still named two held nets (``_058572_`` and
+``_059472_``) after round 6. To judge these wires in sign-off, the merge
+was run once more with ``ECO1_MERGE_RELEASE=0``, which writes the
+database with the markers as they are:
+
+.. code-block:: text
+
+    eco1_held_merge: 1748 nets routed, 120 of them start nets, 93131 other nets as in the patched database
+    eco1_held_merge: check_drc over [0.0, 0.0, 222.4, 215.6] um: 806 markers, 56 on routed nets, 750 on other nets only
+    eco1_held_merge: 2 held nets in the markers, kept as they are (ECO1_MERGE_RELEASE=0): _058572_ _059472_
+
+Round 1 ran under ``make eco1``'s loop, and rounds 2 to 6 under a copy
+of that loop with a limit of six rounds in place of four, from the files
+that round 1 left. The scripts are those of this record's commit, but
+the count of changed FIXED wires came in from round 5.
+
+Timing after the route needed no threshold swap, and the finish stage
+found no port net over 100 um:
+
+.. code-block:: text
+
+    eco1_timing: routed setup 15.1 ps at SS, hold 3.0 ps at FF
+    finish: setup wns 15.1 ps tns 0 ps at SS, hold wns 3.0 ps at FF, extracted
+    finish: 4 load pins over 288 ps at SS, 0 of 1066 port nets over 100 um, listed in slew_nets.rpt
+
+Its sign-off run S-E8 (on a folder that links E8's files in place of
+``build/eco1``, ``-j 11``, without ``--record``) ran with the pending
+rows of E6 and E7 and the goal of 2,100 rerouted nets. Routing, drc and
+goals failed only on those rows, since nothing failed under them, and
+the rows are removed. The two held nets of the router's last check
+showed no marker in sign-off. The rtl check stays open under its row.
+
+.. code-block:: text
+
+    PASS  frozen       6 of 6 items passed, 307 s
+    PASS  equiv        6 of 6 items passed, 454 s
+    PASS  slack        90 of 90 items passed, 466 s
+    FAIL  routing      6 of 9 items passed, 1232 s
+            fail pending/rules/Corner_Spacing/M2: nothing fails under the pending row ...: remove the row
+    FAIL  drc          3 of 5 items passed, 1746 s
+            fail pending/rule/M2.S.6: nothing fails under the pending row ...: remove the row
+    OPEN  rtl          3 of 6 items passed, 1917 s
+    FAIL  goals        10 of 11 items passed, 0 s
+            fail pending/nets_rerouted: nothing fails under the pending row ...: remove the row
+    SIGNOFF FAIL tenaya_dls_eco1 (not signed off): 26 passed; failed: routing, drc, goals; open: rtl
+
+Setup at SS is +14.4 ps and hold at FF +3.0 ps, port registers lie
+44.4 ps from the mean clock arrival (limit 45.5 ps), and the static drop
+is 1.64%. ``nets_rerouted`` is 1,959, ``cells_added`` 971,
+``cells_removed`` 224, and no start cell moved or changed size. The
+project's own checks on E8 (``make eco-checks``) pass:
+
+.. code-block:: text
+
+    four_state: pass
+    info utilization 55.06% (cells 12608 um2, macros 13343 um2, L core 47130 um2), target 52% +- 3, reported only: the target holds the placed database
+    pass routing layers M2-M7 (clock M4-M7), 94866 routed nets checked
+    pass 16 chains of 704 to 705 flops, 11272 of 11272 scan flops
+    check_vt: 229185 instances, LVT 198268, RVT 28634, SLVT 2283 (1.00%, limit 32%)
+    scan_shift: 16 of 16 chains pass, lengths 704..705, delays 704..706 cycles, 906 shift cycles, build 117 s, run 0.0 s
+    bist_sim: 82 of 82 runs pass, cycles 2567 (AHB start), 2569 (TAP start)
+
+The floorplan check had never reached its layer and chain sections on a
+routed database. On E8 it stopped on a wire method that this OpenROAD
+lacks, and then broke every chain at the ECO's lockup latches, whose
+names carry the ECO's prefix. Both are mended. The layer check fails on
+a copy that lowers the top layer by two (``FAIL net _000122_ has a wire
+on M6``). The views of E8 (run V-E8, ``make eco-views``) bound every
+model figure within 0.004 ps of flat timing at SS, TT and FF.
+
+The rtl check was tried again on E7 with signoff 1.6d (run T-E7). It
+gives the same 3 of 6 items as before, 3,199 registers and
+``ahb_hrdata`` [29:28], so its row stays.
+
+9 Figures
 =========
 
-The table compares E2 with E3 and E6, whose routes closed.
+The table compares E2 with E3, E6 and E8.
 
-=====================================  ================  =====================  =====================
-Figure                                 E2 / S-E2         E3 / S-E3              E6 / S-E6
-=====================================  ================  =====================  =====================
-Cells added, removed                   982, 224          971, 224               973, 224
-Start cells moved                      0                 0                      1
-Start nets routed again                every one         111                    114
-Nets routed                            every one         1,738                  1,784 (1,987 counted)
-Cells swapped to SLVT after routing    109               111                    17
-Setup WNS at SS                        -21.9 ps          +2.3 ps (finish), met  +1.5 ps (S-E6)       
-Hold WNS at FF                         +7.1 ps           +5.5 ps (finish), met  +5.6 ps (S-E6)       
-Port nets over 100 um                  1                 1                      1
-Corner-spacing misses (routing)        0                 183                    213
-Detailed route                         40 min, 14 thr.   90 min, three rounds   50 min, three rounds
-=====================================  ================  =====================  =====================
+=====================================  ================  =====================  =====================  =====================
+Figure                                 E2 / S-E2         E3 / S-E3              E6 / S-E6              E8 / S-E8
+=====================================  ================  =====================  =====================  =====================
+Cells added, removed                   982, 224          971, 224               973, 224               971, 224
+Start cells moved                      0                 0                      1                      0
+Start nets routed again                every one         111                    114                    120
+Nets routed                            every one         1,738                  1,784 (1,987 counted)  1,748 (1,959 counted)
+Cells swapped to SLVT after routing    109               111                    17                     0
+Setup WNS at SS                        -21.9 ps          +2.3 ps (finish), met  +1.5 ps (S-E6)         +14.4 ps (S-E8)
+Hold WNS at FF                         +7.1 ps           +5.5 ps (finish), met  +5.6 ps (S-E6)         +3.0 ps (S-E8)
+Port nets over 100 um                  1                 1                      1                      0
+Corner-spacing misses (routing)        0                 183                    213                    0
+Detailed route                         40 min, 14 thr.   90 min, three rounds   50 min, three rounds   3.6 h, six rounds
+=====================================  ================  =====================  =====================  =====================
 
-Not run or open: a route that checks corner spacing against the held
-wires, a repeater for ``scan_mode_buffered461``, the views of E3, E6
-and E7, the
-ECO's release run, and one clean ``make signoff`` of one commit through
-both releases.
+Not run or open: a round that keeps the last round's wires and routes
+only the nets in its markers, so that the route converges within the
+stage's limit; the rtl check (its row); the ECO's release run and
+``--record``; and one clean ``make signoff`` of one commit through both
+releases.

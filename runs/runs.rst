@@ -486,3 +486,43 @@ and end caps.
      - 190 (routing), 96 (deck)
      - n/a
      - ``r23_eco1_held_route.rst``
+   * - T-E7
+     - ``signoff run --only rtl`` on E7 with signoff 1.6d: 3 of 6 items, as in S-E7
+     - 93,369
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r23_eco1_held_route.rst``
+   * - E8
+     - E7's patch with the held-input step; start nets near the guides held as FIXED wires, router's check on the merged wires; six rounds, no threshold swap, finish
+     - 93,367
+     - +15.1 (SS, extracted)
+     - 0
+     - +3.0 (FF)
+     - n/a
+     - 0 router
+     - n/a
+     - ``r23_eco1_held_route.rst``
+   * - S-E8
+     - sign-off of E8: routing, drc, frozen, slack and goals pass but for stale pending rows; rtl open (tool)
+     - 93,367
+     - +14.4 (sign-off, SS)
+     - 0
+     - +3.0 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r23_eco1_held_route.rst``
+   * - V-E8
+     - ``make eco-views`` on E8: every model figure within 0.004 ps of flat timing
+     - 93,367
+     - +14.4 (SS, read back)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r23_eco1_held_route.rst``

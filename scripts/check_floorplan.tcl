@@ -277,9 +277,19 @@ foreach net [$block getNets] {
     continue
   }
   incr wired
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
       fail "net [$net getName] has a wire on [$layer getName]"
       break
     }
@@ -307,7 +317,7 @@ proc scan_load {net depth} {
     if {$pin eq "A2" && [string match {*_scan_mux} [$inst getName]]} {
       return [list flop [[ord::get_db_block] findInst [string range [$inst getName] 0 end-9]]]
     }
-    if {$pin eq "D" && [string match {scan_lockup_*} [$inst getName]] && [regexp {^(DLL|DHL)} [cell_base $inst]]} {
+    if {$pin eq "D" && [string match {*scan_lockup_*} [$inst getName]] && [regexp {^(DLL|DHL)} [cell_base $inst]]} {
       return [list lockup $inst]
     }
     if {[string match {scan_out_buffer_*} [$inst getName]]} {

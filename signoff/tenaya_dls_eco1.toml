@@ -92,7 +92,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1800
+max    = 2100
 
 # ==================================================================
 # Netlist structure

@@ -28,18 +28,23 @@ Setup at SS misses on the ECO's own outputs `ahb_hrdata` [15:14] by
 21.9 ps and the goal on `nets_rerouted` is missed, since E2 routed every
 wire again. The runs are recorded in `runs/r22_eco1_clipped.rst`.
 
-Since that release, the ECO stage routes only the ECO's nets, around
-the start wires held as fixed shapes (specification 10.3). Run E6 made
-the ECO so with `make eco1` from C5's final files, routing 1,784 nets
-(114 of them start nets) with every other wire of C5 kept. Its sign-off
-run S-E6 passes slack (setup and hold met in every mode and corner),
-equiv, lvs, electrical, clocks, ir, gatesim and mutants, and fails
-routing and drc on 213 corner-spacing misses between new and held
-wires, a rule that the router does not check against fixed wiring,
-frozen on one resized start cell that legalization moved, and goals on
-that cell and on `nets_rerouted` (1,987 against 1,800, since the goal's
-derivation left out the nets of the removed cells)
-(`runs/r23_eco1_held_route.rst`). Each stands in `signoff/pending`.
+Since that release, the ECO stage routes only the ECO's nets and keeps
+every other wire of C5 (specification 10.3). Runs E6 and E7 held the
+start wires as special wiring, against which the router checks no corner
+spacing, and their sign-off runs failed routing and drc on about 200
+corner-spacing misses. Run E8 holds the start nets near the ECO's guides
+as FIXED wires, which the router checks every rule against and leaves
+in place, and runs the router's own check on the merged wires. In its
+sign-off run S-E8, routing, drc and the goals failed only on the pending
+rows of E6 and E7, under which nothing failed any more, and those rows
+are removed. Frozen, slack (setup +14.4 ps and hold +3.0 ps, met in
+every mode and corner), equiv, lvs, electrical, clocks, ir, gatesim and
+mutants pass, and the rtl check stays open as a fault of the command
+(`runs/r23_eco1_held_route.rst`, section 8). The route needed six rounds
+of about 35 min, and the router's check still named two held nets
+after the last, so S-E8 judged those wires as they were. Every project check passes on
+E8 (scan 16 of 16 chains, BIST 82 of 82, four-state, floorplan, SLVT
+1.00%).
 
 **Release 1.0** is commit b75317b. Run C5 built it with one `make
 signoff` from a fresh clone into an empty build folder, and S-C5 gives
@@ -96,19 +101,19 @@ a 20 ps margin adds about 12,000 buffers.
 ## The ECO of release 1.1
 
 The table compares the release 1.0 database with its ECO as released,
-run E2 (`runs/r22_eco1_clipped.rst`), and as the stage makes it now,
-run E6 (`runs/r23_eco1_held_route.rst`).
+run E2 (`runs/r22_eco1_clipped.rst`), and as the stage made it in runs
+E6 and E8 (`runs/r23_eco1_held_route.rst`).
 
-| Figure | C5 (release 1.0) | E2 (release 1.1) | E6 |
-|---|---|---|---|
-| Cells added, removed, moved | n/a | 982 added, 224 removed, 0 moved, 97 start cells resized by the SLVT swaps (S-E2) | 973 added, 224 removed, 1 moved (S-E6), 31 start cells resized in repair and 17 swapped to SLVT |
-| Nets rerouted | n/a | 39,664 of the start nets (S-E2): every wire was routed again | 1,987 (S-E6): 1,784 routed, 114 of them start nets, and the nets of removed cells |
-| Setup WNS at SS | +19.2 ps (S-C5) | -21.9 ps at `ahb_hrdata` [15:14] (S-E2) | +1.5 ps (S-E6) |
-| Hold WNS at FF | +7.0 ps (S-C5) | +7.1 ps (S-E2) | +5.6 ps (S-E6) |
-| Static IR drop | 1.64% (S-C5) | 1.64% (S-E2) | passed (S-E6) |
-| Routing and DRC in sign-off | clean | clean | 213 corner-spacing misses on M2 and M3 (routing), 104 of the deck |
-| Scan shift, BIST on the final netlist | 16 of 16, 82 of 82 | 16 of 16, 82 of 82 | 16 of 16, 82 of 82 |
-| Detailed route | 49 min on 8 threads, every net | 40 min on 14 threads, every net | 50 min on 14 threads in three rounds, the ECO's nets only |
+| Figure | C5 (release 1.0) | E2 (release 1.1) | E6 | E8 |
+|---|---|---|---|---|
+| Cells added, removed, moved | n/a | 982 added, 224 removed, 0 moved, 97 start cells resized by the SLVT swaps (S-E2) | 973 added, 224 removed, 1 moved (S-E6), 31 start cells resized in repair and 17 swapped to SLVT | 971 added, 224 removed, 0 moved, 0 resized (S-E8) |
+| Nets rerouted | n/a | 39,664 of the start nets (S-E2): every wire was routed again | 1,987 (S-E6): 1,784 routed, 114 of them start nets, and the nets of removed cells | 1,959 (S-E8, at most 2,100): 1,748 routed, 120 of them start nets, and the nets of removed cells |
+| Setup WNS at SS | +19.2 ps (S-C5) | -21.9 ps at `ahb_hrdata` [15:14] (S-E2) | +1.5 ps (S-E6) | +14.4 ps (S-E8) |
+| Hold WNS at FF | +7.0 ps (S-C5) | +7.1 ps (S-E2) | +5.6 ps (S-E6) | +3.0 ps (S-E8) |
+| Static IR drop | 1.64% (S-C5) | 1.64% (S-E2) | passed (S-E6) | 1.64% (S-E8) |
+| Routing and DRC in sign-off | clean | clean | 213 corner-spacing misses on M2 and M3 (routing), 104 of the deck | clean (S-E8) |
+| Scan shift, BIST on the final netlist | 16 of 16, 82 of 82 | 16 of 16, 82 of 82 | 16 of 16, 82 of 82 | 16 of 16, 82 of 82 |
+| Detailed route | 49 min on 8 threads, every net | 40 min on 14 threads, every net | 50 min on 14 threads in three rounds, the ECO's nets only | six rounds of 26 to 40 min on 14 threads, the ECO's nets only |
 
 ## RTL freeze
 
@@ -137,35 +142,25 @@ the two syntheses to a routed, finished database.
 Open in release 1.1 (`runs/r22_eco1_clipped.rst`,
 `runs/r23_eco1_held_route.rst`):
 
-- The ECO routes its own nets around the start wires, which it holds as
-  special wiring, and closes in three rounds (runs E3 and E6). The
-  router checks no corner spacing against special wiring, and sign-off
-  found 213 such misses between new and held wires on M2 and M3 in
-  S-E6. Holding the start wires as plain nets without guides (run E5)
-  made each pass cover the whole die and stopped on a pin without
-  access. Until that is solved, the ECO either fails routing (E6) or
-  routes every wire again and misses the goal on `nets_rerouted` (E2).
-- Repair in E6's patch resized 31 start cells, and legalization moved
-  one of them, which failed the frozen placement. The patch stage now
-  keeps every start cell locked, and run E7 passes frozen, slack (setup
-  met by 0.03 ps at SS) and the goal on cells_moved in its sign-off run
-  S-E7, which fails routing (190 corner-spacing misses), drc and
-  `nets_rerouted` (1,986) as S-E6 does.
-- The port net `scan_mode_buffered461` is routed to 144 um in E6 (the
-  limit of specification 7 is 100 um): the patch hangs a new buffer on
-  the `scan_mode` net, which the flow's constraints hold constant, so
-  repair leaves it alone. The frozen placement stage gives such nets
-  repeater chains of their own, and the ECO stage has no such step yet.
-- The floorplan check reads 55.06% utilization on the ECO'd database,
-  0.06 points over the 52% +- 3 of the placement target (C5's routed
-  database reads 54.89%). The patch adds 104 um2 of cells and removes
-  24.
-- The rtl check fails on the ECO's database (S-E2, and again alone),
-  on registers and outputs that the ECO does not touch, while it now
-  passes on C5's database (R-C5c). It is listed as a fault of the
-  command, and equiv and gatesim stand in.
+- The held-net route does not converge by itself. Each round routes
+  every ECO net again from its guides and can leave a marker of its own,
+  and E8 took six rounds of about 35 min on 14 threads, two more than
+  `make eco1` allows, with the router's check still naming two held
+  nets after the last (section 8 of `runs/r23_eco1_held_route.rst`).
+  The stage falls back to routing every wire again after four rounds. A
+  round that keeps the wires of the last round and routes only the nets
+  in its markers has not been written yet.
+- The first round of E8 stopped on a pin without an access point
+  (DRT-1231) of a held FIXED net. That net is held as a special net in
+  the next round, which cost one round.
+- The rtl check fails on the ECO's database (S-E2, S-E8, and again
+  alone on E7), on registers and outputs that the ECO does not touch,
+  while it passes on C5's database (R-C5c). It is listed as a fault of
+  the command, and equiv and gatesim stand in.
+- E8 was signed off without `--release` and without `--record`, and
+  `runs/signoff.csv` still holds the ECO figures of S-E6.
 - No single clean `make signoff` of one commit has built both releases:
-  E2 to E6 started from copies of C5's final files (review row R4-2).
+  E2 to E8 started from copies of C5's final files (review row R4-2).
 
 Open in release 1.0: the flow's own ECO stage routes the touched nets
 with every net's guides in place, which grew to 917,916 markers on C3,
@@ -200,7 +195,8 @@ from `build/route/final.odb` and the files of the same run, and reads
 the constraints and views back. `make eco-views` writes the same views
 of the ECO'd block into `build/eco1/views/`, with the ECO's chain file;
 in run V-E2 every figure of its timing models lies within 0.002 ps of
-flat timing at SS, TT and FF. `doc/integration.rst` is their
+flat timing at SS, TT and FF, and in run V-E8 (the views of E8) within
+0.004 ps. `doc/integration.rst` is their
 datasheet for chip integration.
 
 | View | Path |
