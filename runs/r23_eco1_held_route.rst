@@ -428,6 +428,15 @@ a copy that lowers the top layer by two (``FAIL net _000122_ has a wire
 on M6``). The views of E8 (run V-E8, ``make eco-views``) bound every
 model figure within 0.004 ps of flat timing at SS, TT and FF.
 
+Run again with ``--record`` and only the rtl row pending (S-E8r,
+``-j 14``), it gives the result below and wrote the ECO's rows of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+    OPEN  rtl          3 of 6 items passed, 1619 s
+    SIGNOFF OPEN tenaya_dls_eco1 (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
 The rtl check was tried again on E7 with signoff 1.6d (run T-E7). It
 gives the same 3 of 6 items as before, 3,199 registers and
 ``ahb_hrdata`` [29:28], so its row stays.

@@ -526,3 +526,13 @@ and end caps.
      - n/a
      - n/a
      - ``r23_eco1_held_route.rst``
+   * - S-E8r
+     - sign-off of E8 again with ``--record``: 28 groups pass, rtl open (tool)
+     - 93,367
+     - +14.4 (sign-off, SS)
+     - 0
+     - +3.0 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r23_eco1_held_route.rst``

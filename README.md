@@ -42,7 +42,9 @@ every mode and corner), equiv, lvs, electrical, clocks, ir, gatesim and
 mutants pass, and the rtl check stays open as a fault of the command
 (`runs/r23_eco1_held_route.rst`, section 8). The route needed six rounds
 of about 35 min, and the router's check still named two held nets
-after the last, so S-E8 judged those wires as they were. Every project check passes on
+after the last, so S-E8 judged those wires as they were. Run again
+with `--record` and only the rtl row pending (S-E8r), it gives
+**SIGNOFF OPEN** with 28 groups passing and rtl open. Every project check passes on
 E8 (scan 16 of 16 chains, BIST 82 of 82, four-state, floorplan, SLVT
 1.00%).
 
@@ -64,7 +66,7 @@ The table below gives each target of the specification against the
 figures of release 1.0 (run C5 and its sign-off run S-C5, whose figures
 are in `runs/signoff.csv`) and of release 1.1 (run E2, its views V-E2
 and its sign-off runs S-E2a, stopped before its end, and S-E2). The
-ECO's rows of `runs/signoff.csv` now hold the figures of S-E6
+ECO's rows of `runs/signoff.csv` now hold the figures of S-E8r
 (`runs/r23_eco1_held_route.rst`).
 
 | Target | Limit | 1.0 | 1.1 |
@@ -157,8 +159,8 @@ Open in release 1.1 (`runs/r22_eco1_clipped.rst`,
   alone on E7), on registers and outputs that the ECO does not touch,
   while it passes on C5's database (R-C5c). It is listed as a fault of
   the command, and equiv and gatesim stand in.
-- E8 was signed off without `--release` and without `--record`, and
-  `runs/signoff.csv` still holds the ECO figures of S-E6.
+- No `--release` run of the ECO: it must fail while the rtl row is
+  open. `runs/signoff.csv` holds the ECO figures of S-E8r.
 - No single clean `make signoff` of one commit has built both releases:
   E2 to E8 started from copies of C5's final files (review row R4-2).
 
