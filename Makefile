@@ -28,7 +28,6 @@ all: place
 -include flow/pnr.mk
 -include flow/route.mk
 -include flow/views.mk
--include flow/eco.mk
 
 # ==================================================================
 # Checks
@@ -51,22 +50,13 @@ signoff-early: $(BUILD)/pnr/place.odb
 
 # The whole flow to GDS with its ECO stage, the hand-off views, the
 # floorplan picture, the project's own checks and simulations on the
-# final netlist, and the full sign-off run of release 1.0, whose figures
-# go to runs/signoff.csv. Then the clipped-count ECO of release 1.1 on
-# that final database, its views, the same checks on its netlist, and
-# its own sign-off run.
+# final netlist, and the full sign-off run, whose figures go to
+# runs/signoff.csv
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff-frozen signoff-eco1
-
-signoff: signoff-frozen signoff-eco1
-
-signoff-frozen: finish views layout-image four-state check_floorplan check-vt scan-sim bist-sim
+signoff: finish views layout-image four-state check_floorplan check-vt scan-sim bist-sim
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record
 
-signoff-eco1: signoff-frozen eco1 eco-image eco-views eco-checks
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --record
-
-ci: check-model four-state signoff-function eco-signoff-function place check_floorplan check-vt signoff-early
+ci: check-model four-state signoff-function place check_floorplan check-vt signoff-early
 
 test: ci

@@ -139,9 +139,11 @@ def make_case(name, width, height, passes=1, gain=model.DEFAULT_GAIN, floor=mode
 
     stat_frames is a list of pixel frames for dma_spix. engine_points is
     the first pass's input, or None for no engine run. front_frames is a
-    list of (pixels, beats) for dma_fpix and dma_blur.
+    list of (pixels, beats) for dma_fpix and dma_blur. Returns the clip
+    counts (full open, floor) of the engine run's last pass, or None.
     """
     engine = engine_points is not None
+    clips = None
     config = [width, height, passes, gain, floor] + kernel_words(kh) + kernel_words(kv)
     config += [len(stat_frames), len(front_frames), int(engine), rin_source, blur_source]
     write_hex(name, "cfg", config, 8)
@@ -166,6 +168,8 @@ def make_case(name, width, height, passes=1, gain=model.DEFAULT_GAIN, floor=mode
         if rin_source == SOURCE_FILE:
             write_hex(name, "rin", model.records(engine_points), 20)
         write_hex(name, "rout", rout, 20)
+        clips = model.run_clip_counts(engine_points, results, width, height, kh, kv, floor)
+        write_hex(name, "clipped", [sum(clips)], 8)
 
     # front solver
     if front_frames:
@@ -184,6 +188,7 @@ def make_case(name, width, height, passes=1, gain=model.DEFAULT_GAIN, floor=mode
             write_hex(name, "blur", blur, 8)
         write_hex(name, "front", front, 9)
         write_hex(name, "rear", rear, 3)
+    return clips
 
 
 def shown_frame(pixels, width, height, passes, kh=model.DEFAULT_KERNEL, kv=model.DEFAULT_KERNEL,
@@ -304,9 +309,11 @@ def main():
 
     # floor clipping and zero kernel taps
     width, height = 12, 4
-    make_case("edge_floor", width, height, passes=3, gain=0x7FF, floor=0xFFF,
-              kh=(4095, 0, 0, 0, 0), kv=(2048, 1024, 0, 0, 0),
-              engine_points=random_points(rng, width, height, high=True))
+    floor_clips = make_case("edge_floor", width, height, passes=3, gain=0x7FF, floor=0xFFF,
+                            kh=(4095, 0, 0, 0, 0), kv=(2048, 1024, 0, 0, 0),
+                            engine_points=random_points(rng, width, height, high=True))
+    if min(floor_clips) == 0:
+        sys.exit("gen_cases: edge_floor must clip at full open and at the floor in its last pass")
 
     # all-black frame, zero targets and blur, a reciprocal of one LSB
     width, height = 4, 2
@@ -338,6 +345,19 @@ def main():
     make_case("tall", width, height, passes=1,
               engine_points=random_points(rng, width, height))
 
+    # flat field that settles in two passes at the largest gain, so that
+    # the third pass clips nowhere
+    width, height = 8, 4
+    flat = [[(0, 1600, 800 * 16)] * width for _ in range(height)]
+    flat_clips = make_case("flat", width, height, passes=3, gain=0xFFF, floor=4, engine_points=flat)
+    if sum(model.clip_counts(flat, width, height)) == 0 or sum(flat_clips) != 0:
+        sys.exit("gen_cases: the flat case must clip in its first pass and nowhere in its last")
+
+    # blur pass alone
+    rng = random.Random(9)
+    width, height = 8, 3
+    make_case("edge_blur", width, height, passes=0, engine_points=random_points(rng, width, height, high=True))
+
     write_readme()
 
 
@@ -358,7 +378,9 @@ one file for each stream that it uses, one hexadecimal word a line in
 stream order. The configuration holds W, H, PASSES, GAIN, FLOOR, the six
 kernel registers, the numbers of statistics and front frames, whether the
 engine runs, and whether the first pass and the blur stream are fed back
-from the block's own outputs (1) or read from the case files (0).
+from the block's own outputs (1) or read from the case files (0). A case
+that runs the engine also has ``NAME_clipped.hex``, the value that
+``CLIPPED`` must read after its run.
 """
     with open(os.path.join(CASE_DIR, "README.rst"), "w") as handle:
         handle.write(text)

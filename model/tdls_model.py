@@ -155,6 +155,43 @@ def frame_passes(points, width, height, passes=DEFAULT_PASSES, kh=DEFAULT_KERNEL
 
 
 # ==================================================================
+# Clipped points
+# ==================================================================
+
+def clip_counts(points, width, height, kh=DEFAULT_KERNEL, kv=DEFAULT_KERNEL, floor=DEFAULT_FLOOR):
+    """Points of one correcting pass that clip at full open and at the floor."""
+    estimates = [[point[2] for point in line] for line in points]
+    blurred = blur_image(estimates, width, height, kh, kv, height)
+    full_open = 0
+    at_floor = 0
+    for r in range(height):
+        for c in range(width):
+            value = residual(points[r][c][1], blurred[r][c], floor)
+            full_open += value > 0
+            at_floor += value < 0
+    return full_open, at_floor
+
+
+def run_clip_counts(points, results, width, height, kh=DEFAULT_KERNEL, kv=DEFAULT_KERNEL,
+                    floor=DEFAULT_FLOOR):
+    """Clip counts of the last correcting pass of a run, (0, 0) with PASSES = 0.
+
+    points is the first pass's input and results the output of every
+    correcting pass, as frame_passes returns them.
+    """
+    if not results:
+        return (0, 0)
+    last_input = results[-2] if len(results) > 1 else points
+    return clip_counts(last_input, width, height, kh, kv, floor)
+
+
+def clipped_register(points, results, width, height, kh=DEFAULT_KERNEL, kv=DEFAULT_KERNEL,
+                     floor=DEFAULT_FLOOR):
+    """CLIPPED after a run: points whose residual was not zero in its last pass."""
+    return sum(run_clip_counts(points, results, width, height, kh, kv, floor))
+
+
+# ==================================================================
 # Front solver
 # ==================================================================
 

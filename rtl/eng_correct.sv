@@ -14,7 +14,8 @@ module eng_correct (
   input  logic [1:0][6:0] floor_one,
   input  logic [1:0][6:0] floor_two,
   input  logic [1:0][6:0] floor_negate,
-  output logic [39:0]     result
+  output logic [39:0]     result,
+  output logic            clipped
 );
 
   // ================================================================
@@ -101,6 +102,7 @@ module eng_correct (
   logic [11:0]        target_2;
   logic [15:0]        estimate_2;
   logic [11:0]        error_2;
+  logic               clip_2;
 
   assign floor_product = floor_pair[0] + floor_pair[1];
   assign shortfall     = signed'({1'b0, target_1, 4'd0}) - signed'({1'b0, floor_product[27:12]});
@@ -118,6 +120,7 @@ module eng_correct (
     target_2   <= target_1;
     estimate_2 <= estimate_1;
     error_2    <= error_1;
+    clip_2     <= ~blur_pass_1 & (above_1 | shortfall[16]);
   end
 
   // ================================================================
@@ -138,6 +141,7 @@ module eng_correct (
   logic [8:0][29:0]   gain_terms;
   logic [1:0][29:0]   gain_pair;
   logic [11:0]        target_3;
+  logic               clip_3;
 
   eng_booth #(
     .XW     (17),
@@ -169,6 +173,7 @@ module eng_correct (
 
   always_ff @(posedge clk) begin
     target_3 <= target_2;
+    clip_3   <= clip_2;
   end
 
   // ================================================================
@@ -184,6 +189,7 @@ module eng_correct (
   assign remainder = total[11:0] ^ 12'h800;
 
   always_ff @(posedge clk) begin
+    clipped <= clip_3;
     if (total[29]) begin
       result <= {12'd0, target_3, 16'd0};
     end else if (total[28]) begin

@@ -26,6 +26,7 @@ module eng_top #(
   output logic              err_sof,
   output logic              err_refused,
   output logic              err_size,
+  output logic [19:0]       clip_count,
 
   input  logic              dma_rin_valid,
   output logic              dma_rin_ready,
@@ -409,6 +410,7 @@ module eng_top #(
 
   logic [LANES-1:0][39:0] centre_points;
   logic [LANES-1:0][39:0] corrected;
+  logic [LANES-1:0]       clipped;
 
   eng_delay #(
     .WIDTH (40 * LANES),
@@ -462,7 +464,8 @@ module eng_top #(
         .floor_one    (floor_one[2 * lane +: 2]),
         .floor_two    (floor_two[2 * lane +: 2]),
         .floor_negate (floor_negate[2 * lane +: 2]),
-        .result       (corrected[lane])
+        .result       (corrected[lane]),
+        .clipped      (clipped[lane])
       );
     end
   endgenerate
@@ -490,6 +493,34 @@ module eng_top #(
     .d   ({blur_sof, blur_pass, blur_index}),
     .q   ({point_sof, point_kind, point_index})
   );
+
+  // ================================================================
+  // Clipped points of the last correcting pass
+  // ================================================================
+
+  // The count restarts with the first record of every correcting pass
+  // and holds through the blur pass, so at done it belongs to the last
+  // correcting pass. begin_run clears it for a run with no such pass.
+  logic [2:0] point_clips;
+
+  always_comb begin
+    point_clips = 3'd0;
+    for (int i = 0; i < LANES; i++) begin
+      point_clips = point_clips + 3'(clipped[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n | begin_run) begin
+      clip_count <= 20'd0;
+    end else if (point_valid & ~point_kind) begin
+      if (point_sof) begin
+        clip_count <= 20'(point_clips);
+      end else begin
+        clip_count <= clip_count + 20'(point_clips);
+      end
+    end
+  end
 
   // ================================================================
   // Records out

@@ -30,6 +30,7 @@ module regs_file (
 
   input  logic        eng_busy,
   input  logic        eng_done,
+  input  logic [19:0] eng_clip_count,
   input  logic [4:0]  eng_pass,
   input  logic [9:0]  eng_row,
   input  logic        stat_active,
@@ -63,6 +64,7 @@ module regs_file (
   localparam logic [9:0]  ADDR_KV01        = 10'h00D;
   localparam logic [9:0]  ADDR_KV23        = 10'h00E;
   localparam logic [9:0]  ADDR_KV4         = 10'h00F;
+  localparam logic [9:0]  ADDR_CLIPPED     = 10'h010;
   localparam logic [9:0]  ADDR_BIST_STATUS = 10'h020;
   localparam logic [9:0]  ADDR_BIST_ADDR0  = 10'h021;
 
@@ -246,6 +248,21 @@ module regs_file (
   assign ahb_irq    = irq_q & rst_sync_n;
 
   // ================================================================
+  // Clipped points
+  // ================================================================
+
+  // loaded on the edge that sets the engine done bit
+  logic [19:0] clipped_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      clipped_q <= 20'd0;
+    end else if (eng_done) begin
+      clipped_q <= eng_clip_count;
+    end
+  end
+
+  // ================================================================
   // Read multiplexer
   // ================================================================
 
@@ -268,6 +285,7 @@ module regs_file (
       ADDR_KV01:        read_data = {4'd0, kv_q[1], 4'd0, kv_q[0]};
       ADDR_KV23:        read_data = {4'd0, kv_q[3], 4'd0, kv_q[2]};
       ADDR_KV4:         read_data = {20'd0, kv_q[4]};
+      ADDR_CLIPPED:     read_data = {12'd0, clipped_q};
       ADDR_BIST_STATUS: read_data = {18'd0, bist_fail_map, 1'b0, bist_pass, bist_done, bist_busy};
       default:          read_data = '0;
     endcase

@@ -33,6 +33,7 @@ module regs_top (
 
   input  logic        eng_busy,
   input  logic        eng_done,
+  input  logic [19:0] eng_clip_count,
   input  logic [4:0]  eng_pass,
   input  logic [9:0]  eng_row,
   input  logic        stat_active,
@@ -96,6 +97,7 @@ module regs_top (
     .bist_start     (bist_start),
     .eng_busy       (eng_busy),
     .eng_done       (eng_done),
+    .eng_clip_count (eng_clip_count),
     .eng_pass       (eng_pass),
     .eng_row        (eng_row),
     .stat_active    (stat_active),

@@ -157,6 +157,7 @@ module tenaya_dls #(
   logic [59:0] cfg_kv;
 
   logic        eng_done;
+  logic [19:0] eng_clip_count;
   logic [4:0]  eng_pass;
   logic [9:0]  eng_row;
   logic        bist_done;
@@ -213,6 +214,7 @@ module tenaya_dls #(
     .bist_start     (bist_start_ahb),
     .eng_busy       (eng_busy),
     .eng_done       (eng_done),
+    .eng_clip_count (eng_clip_count),
     .eng_pass       (eng_pass),
     .eng_row        (eng_row),
     .stat_active    (cfg_stat_en | stat_busy),
@@ -365,6 +367,7 @@ module tenaya_dls #(
     .err_sof          (err_rin_sof),
     .err_refused      (err_eng_refused),
     .err_size         (err_eng_size),
+    .clip_count       (eng_clip_count),
     .dma_rin_valid    (dma_rin_valid),
     .dma_rin_ready    (dma_rin_ready),
     .dma_rin_sof      (dma_rin_sof),

@@ -24,6 +24,7 @@ module tenaya_dls_tb;
   localparam logic [11:0] ADDR_GAIN        = 12'h020;
   localparam logic [11:0] ADDR_FLOOR       = 12'h024;
   localparam logic [11:0] ADDR_KH01        = 12'h028;
+  localparam logic [11:0] ADDR_CLIPPED     = 12'h040;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h080;
   localparam logic [11:0] ADDR_BIST_ADDR0  = 12'h084;
 
@@ -202,8 +203,12 @@ module tenaya_dls_tb;
   realtime    last_trst_change;
 
   // Case configuration
+  string       cases_dir;
   string       case_name;
   logic [31:0] cfg_mem [32];
+  logic [31:0] clipped_mem [1];
+  logic [31:0] case_clipped;
+  logic [31:0] clipped_held;
   int          width;
   int          height;
   int          passes;
@@ -995,6 +1000,16 @@ module tenaya_dls_tb;
     end
   endtask
 
+  // CLIPPED holds the count of the last run that ended, 0 after reset
+  task automatic check_clipped(input string what);
+    ahb_expect(ADDR_CLIPPED, clipped_held, 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic clipped_after_run(input string what);
+    clipped_held = case_clipped;
+    check_clipped(what);
+  endtask
+
   // ================================================================
   // TAP access
   // ================================================================
@@ -1089,6 +1104,7 @@ module tenaya_dls_tb;
 
   // Bench rules after the block has left reset
   task automatic after_fabric_reset();
+    clipped_held = 32'h0;
     bist_window = 1'b0;
     eng_idle    = 1'b1;
     stat_off    = 1'b1;
@@ -1119,7 +1135,7 @@ module tenaya_dls_tb;
   // ================================================================
 
   function automatic string case_file(input string name, input string stream);
-    return $sformatf("tests/cases/%s_%s.hex", name, stream);
+    return $sformatf("%s/%s_%s.hex", cases_dir, name, stream);
   endfunction
 
   task automatic load_case(input string name);
@@ -1162,6 +1178,15 @@ module tenaya_dls_tb;
         $readmemh(case_file(name, "rin"), rin_mem);
       end
       $readmemh(case_file(name, "rout"), expected_rout);
+
+      // an impossible count stays if the file is missing or empty
+      clipped_mem[0] = 32'hFFFF_FFFF;
+      $readmemh(case_file(name, "clipped"), clipped_mem);
+      case_clipped = clipped_mem[0];
+      if (case_clipped > 32'h000F_FFFF) begin
+        $display("BENCH FAIL case %s has no CLIPPED value in %s", name, case_file(name, "clipped"));
+        $finish;
+      end
     end
     if (front_frames > 0) begin
       $readmemh(case_file(name, "fpix"), fpix_mem);
@@ -1255,6 +1280,7 @@ module tenaya_dls_tb;
       ahb_write(ADDR_IRQ_STATUS, 32'h1);
       ahb_expect(ADDR_STATUS, 32'h0, 32'h1, "engine busy after its blur pass");
       eng_idle = 1'b1;
+      clipped_after_run($sformatf("%s CLIPPED after its run", case_name));
     end
   endtask
 
@@ -1381,6 +1407,9 @@ module tenaya_dls_tb;
         fail($sformatf("flat field estimate at the clamp in record %0d", i));
       end
     end
+
+    // settled by the last pass, so CLIPPED falls from every point to 0
+    run_case("flat", 20000);
   endtask
 
   // ================================================================
@@ -1394,6 +1423,9 @@ module tenaya_dls_tb;
     run_case("edge_960x1", 40000);
     run_case("edge_sat", 40000);
     run_case("edge_floor", 20000);
+
+    // PASSES = 0 after a run that clipped, so CLIPPED must fall to 0
+    run_case("edge_blur", 20000);
     run_case("edge_black", 20000);
 
     // the smallest size again, straight after a large one
@@ -1537,6 +1569,7 @@ module tenaya_dls_tb;
     ahb_expect(12'h034, 32'h0380_0460, 32'hFFFF_FFFF, what);
     ahb_expect(12'h038, 32'h0080_01C0, 32'hFFFF_FFFF, what);
     ahb_expect(12'h03C, 32'h0000_0010, 32'hFFFF_FFFF, what);
+    ahb_expect(ADDR_CLIPPED, 32'h0, 32'hFFFF_FFFF, what);
     ahb_expect(ADDR_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, what);
     for (int i = 0; i < 10; i++) begin
       ahb_expect(ADDR_BIST_ADDR0 + 12'(4 * i), 32'h0, 32'hFFFF_FFFF, what);
@@ -1603,6 +1636,7 @@ module tenaya_dls_tb;
     values[11] = 32'h0;
     ahb_write(ADDR_ID, 32'h0);
     ahb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    ahb_write(ADDR_CLIPPED, 32'hFFFF_FFFF);
     ahb_write(ADDR_BIST_STATUS, 32'hFFFF_FFFF);
     for (int i = 0; i < 10; i++) begin
       ahb_write(ADDR_BIST_ADDR0 + 12'(4 * i), 32'hFFFF_FFFF);
@@ -1613,7 +1647,7 @@ module tenaya_dls_tb;
     for (int i = 0; i < 12; i++) begin
       logic [11:0] addr;
       case (i)
-        0:  addr = 12'h040;
+        0:  addr = 12'h044;
         1:  addr = 12'h07C;
         2:  addr = 12'h0AC;
         3:  addr = 12'h0FC;
@@ -1753,6 +1787,7 @@ module tenaya_dls_tb;
     wait_case_outputs(20000);
     repeat (10) @(posedge clk);
     ahb_expect(ADDR_IRQ_STATUS, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after the engine finished");
+    clipped_after_run("CLIPPED after the engine finished");
     if (ahb_irq) begin
       fail("ahb_irq high with IRQ_ENABLE[0] clear");
     end
@@ -1762,6 +1797,106 @@ module tenaya_dls_tb;
     check_irq_step(slot, 1'b1, 1'b0, "IRQ_STATUS[0] cleared");
     eng_idle = 1'b1;
     end_case(32'h0);
+    ahb_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // CLIPPED is read back to back across the end of a run, with two cases
+  // that leave different counts taking turns. Each case runs twice with
+  // the reads one cycle apart, so that the edge E that sets IRQ_STATUS[0]
+  // ends the wait state of one read and the data phase of another. A read
+  // whose address phase is taken before E returns the old count.
+  task automatic test_clipped_update();
+    string       names [2];
+    int          slots [3];
+    logic [31:0] data [64];
+    longint      read_edge [64];
+    logic        resp;
+    int          waits;
+    logic        early;
+    int          reads;
+    int          after_irq;
+    longint      update_edge;
+    logic [31:0] held;
+    logic [31:0] expected;
+    int          met_wait;
+    int          met_end;
+
+    names    = '{"edge_4x1", "small"};
+    met_wait = 0;
+    met_end  = 0;
+    ahb_write(ADDR_IRQ_ENABLE, 32'h1);
+    for (int run = 0; run < 4; run++) begin
+      load_case(names[run % 2]);
+      held = clipped_held;
+      start_case(1'b1, 32'h0);
+      while (rout_got < rout_total - 4) begin
+        @(posedge clk);
+      end
+      repeat (run / 2) @(posedge clk);
+
+      // Three reads are kept posted, because the next address phase is
+      // taken at the edge that ends a read, before its waiter wakes.
+      reads     = 0;
+      after_irq = 0;
+      u_ahb.post(ADDR_CLIPPED, 1'b0, 3'd2, 32'h0, 2'b10, 1'b1, 0, slots[0]);
+      u_ahb.post(ADDR_CLIPPED, 1'b0, 3'd2, 32'h0, 2'b10, 1'b1, 0, slots[1]);
+      while (after_irq < 4 && reads < 64) begin
+        u_ahb.post(ADDR_CLIPPED, 1'b0, 3'd2, 32'h0, 2'b10, 1'b1, 0, slots[(reads + 2) % 3]);
+        u_ahb.wait_slot(slots[reads % 3], data[reads], resp, waits, early);
+        read_edge[reads] = u_ahb.slot_end(slots[reads % 3]);
+        if (resp || waits != 1) begin
+          fail($sformatf("CLIPPED read %0d: response %0d after %0d wait states", reads, resp, waits));
+        end
+        if (reads > 0 && read_edge[reads] != read_edge[reads - 1] + 2) begin
+          fail($sformatf("CLIPPED reads %0d and %0d not back to back", reads - 1, reads));
+        end
+        reads = reads + 1;
+        if (ahb_irq) begin
+          after_irq = after_irq + 1;
+        end
+      end
+      u_ahb.wait_slot(slots[reads % 3], expected, resp, waits, early);
+      u_ahb.wait_slot(slots[(reads + 1) % 3], expected, resp, waits, early);
+
+      // ahb_irq rises two edges after the update
+      update_edge = -1;
+      for (longint e = cycle - 60; e < cycle - 1; e++) begin
+        if (irq_history[(e - 1) % 64] == 0 && irq_history[e % 64] != 0) begin
+          update_edge = e - 2;
+        end
+      end
+      if (update_edge < 0 || read_edge[0] >= update_edge || read_edge[reads - 1] <= update_edge + 2) begin
+        fail($sformatf("%s: CLIPPED reads from edge %0d to %0d miss the update at edge %0d", case_name,
+                       read_edge[0], read_edge[reads - 1], update_edge));
+      end
+      for (int i = 0; i < reads; i++) begin
+        expected = read_edge[i] <= update_edge + 1 ? held : case_clipped;
+        if (read_edge[i] == update_edge) begin
+          met_end = met_end + 1;
+        end
+        if (read_edge[i] == update_edge + 1) begin
+          met_wait = met_wait + 1;
+        end
+        if (trace_on) begin
+          $display("clipped: %s read ending at edge %0d, update at %0d: %h", case_name, read_edge[i],
+                   update_edge, data[i]);
+        end
+        if (data[i] !== expected) begin
+          fail($sformatf("%s: CLIPPED read ending %0d edges after the update reads %h, expected %h", case_name,
+                         read_edge[i] - update_edge, data[i], expected));
+        end
+      end
+      wait_case(20000);
+      end_case(32'h0);
+    end
+    if (met_wait == 0 || met_end == 0) begin
+      fail($sformatf("update met %0d reads in their wait state and %0d at their end, expected both", met_wait,
+                     met_end));
+    end
+
+    // read-only with a count held
+    ahb_write(ADDR_CLIPPED, ~clipped_held);
+    check_clipped("CLIPPED after a write");
     ahb_write(ADDR_IRQ_ENABLE, 32'h0);
   endtask
 
@@ -1793,6 +1928,7 @@ module tenaya_dls_tb;
       ctrl_write(CTRL_ENG_START);
       repeat (10) @(posedge clk);
       ahb_expect(ADDR_STATUS, 32'h0, 32'h1, $sformatf("engine busy after a start at size %h", sizes[i]));
+      check_clipped($sformatf("CLIPPED after a start refused at size %h", sizes[i]));
       check_err(32'h80, $sformatf("engine start at size %h", sizes[i]));
     end
 
@@ -1913,6 +2049,7 @@ module tenaya_dls_tb;
     ahb_write(ADDR_IRQ_STATUS, data);
     eng_idle = 1'b1;
     rin_go   = 1'b0;
+    clipped_after_run("CLIPPED after a run with the other units stopped");
   endtask
 
   // Transfers during reset get ERROR, and the first after it is served
@@ -1952,6 +2089,7 @@ module tenaya_dls_tb;
     test_registers_access();
     test_back_to_back();
     test_interrupts();
+    test_clipped_update();
     test_sizes();
     test_config_timing();
     test_sof_errors();
@@ -2716,6 +2854,8 @@ module tenaya_dls_tb;
     last_tck_fall     = 0.0;
     last_trst_change  = 0.0;
     case_name         = "none";
+    case_clipped      = 32'h0;
+    clipped_held      = 32'h0;
     width             = 4;
     height            = 1;
     passes            = 1;
@@ -2826,6 +2966,9 @@ module tenaya_dls_tb;
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    if (!$value$plusargs("cases=%s", cases_dir)) begin
+      cases_dir = "tests/cases";
     end
     trace_on = $test$plusargs("trace");
     seed_streams();

@@ -48,6 +48,7 @@ module eng_tb #(
   logic              err_sof;
   logic              err_refused;
   logic              err_size;
+  logic [19:0]       clip_count;
   logic              rin_valid = 1'b0;
   logic              rin_ready;
   logic              rin_sof   = 1'b0;
@@ -90,6 +91,7 @@ module eng_tb #(
     .err_sof        (err_sof),
     .err_refused    (err_refused),
     .err_size       (err_size),
+    .clip_count     (clip_count),
     .dma_rin_valid  (rin_valid),
     .dma_rin_ready  (rin_ready),
     .dma_rin_sof    (rin_sof),
@@ -137,7 +139,7 @@ module eng_tb #(
   // Vectors
   // ================================================================
 
-  logic [63:0] cfg [12];
+  logic [63:0] cfg [13];
   logic [79:0] rin_vectors  [MAX_RECORDS];
   logic [81:0] rout_vectors [MAX_RECORDS];
   string       directory;
@@ -150,6 +152,7 @@ module eng_tb #(
   int          rout_total;
   int          sof_fault;
   int          row_records;
+  int          clip_total;
 
   // ================================================================
   // Counters and checks
@@ -164,6 +167,7 @@ module eng_tb #(
   int     sof_errors = 0;
   int     refused_pulses = 0;
   int     size_pulses = 0;
+  int     clip_at_done = -1;
   bit     running = 1'b0;
   longint row_start [MAX_RECORDS];
   longint run_start;
@@ -180,6 +184,7 @@ module eng_tb #(
     if (done) begin
       done_pulses++;
       run_end = cycle;
+      clip_at_done = int'(clip_count);
     end
   end
 
@@ -284,6 +289,7 @@ module eng_tb #(
     rout_total  = int'(cfg[10]);
     sof_fault   = (cfg[11] == 64'hFFFFFFFF) ? -1 : int'(cfg[11]);
     row_records = width / 2;
+    clip_total  = int'(cfg[12]);
 
     // reset
     repeat (5) @(posedge clk);
@@ -399,6 +405,7 @@ module eng_tb #(
     expect_count("output record", rout_index, rout_total);
     expect_count("err_sof", sof_errors, (sof_fault >= 0) ? 1 : 0);
     expect_count("mismatched record", mismatches, 0);
+    expect_count("clipped point", clip_at_done, clip_total);
 
     // first record handshakes of consecutive rows within each pass
     worst = 0;
@@ -417,8 +424,8 @@ module eng_tb #(
       end
     end
 
-    $display("RESULT %s LANES=%0d W=%0d H=%0d passes=%0d records_in=%0d records_out=%0d cycles=%0d row_cycles_max=%0d mid_pass_max=%0d over %0d rows",
-             directory, LANES, width, height, passes, rin_index, rout_index, run_end - run_start,
+    $display("RESULT %s LANES=%0d W=%0d H=%0d passes=%0d records_in=%0d records_out=%0d clipped=%0d cycles=%0d row_cycles_max=%0d mid_pass_max=%0d over %0d rows",
+             directory, LANES, width, height, passes, rin_index, rout_index, clip_at_done, run_end - run_start,
              worst, steady, rows_checked);
     if (errors == 0 && mismatches == 0) begin
       $display("PASS %s", directory);

@@ -90,6 +90,17 @@ def write_case(directory, case, rng, corrupt):
     for index, record in enumerate(model.blur_records(beats)):
         expected.append((1, index == 0, record))
 
+    # points whose residual is non-zero in the last correcting pass
+    clipped = 0
+    if passes > 0:
+        last = inputs[passes - 1]
+        estimates = [[point[2] for point in line] for line in last]
+        blurred = model.blur_image(estimates, width, height, kh, kv, height)
+        for r in range(height):
+            for c in range(width):
+                if model.residual(last[r][c][1], blurred[r][c], floor) != 0:
+                    clipped += 1
+
     if corrupt:
         kind_bit, sof, record = expected[len(expected) // 2]
         expected[len(expected) // 2] = (kind_bit, sof, record ^ (1 << 5))
@@ -99,7 +110,7 @@ def write_case(directory, case, rng, corrupt):
     with open(os.path.join(path, "cfg.hex"), "w") as handle:
         for value in (width, height, passes, gain, floor, pack_kernel(kh), pack_kernel(kv),
                       gap, stall, len(records_in), len(expected),
-                      0xFFFFFFFF if sof_fault is None else sof_fault):
+                      0xFFFFFFFF if sof_fault is None else sof_fault, clipped):
             handle.write(f"{value:x}\n")
     with open(os.path.join(path, "rin.hex"), "w") as handle:
         for record in records_in:

@@ -51,6 +51,7 @@ module regs_tb;
 
   logic        eng_busy;
   logic        eng_done;
+  logic [19:0] eng_clip_count;
   logic [4:0]  eng_pass;
   logic [9:0]  eng_row;
   logic        stat_active;
@@ -94,6 +95,7 @@ module regs_tb;
     .bist_start     (bist_start),
     .eng_busy       (eng_busy),
     .eng_done       (eng_done),
+    .eng_clip_count (eng_clip_count),
     .eng_pass       (eng_pass),
     .eng_row        (eng_row),
     .stat_active    (stat_active),
@@ -170,12 +172,24 @@ module regs_tb;
     end
   endtask
 
+  // CLIPPED takes the count on the edge that samples eng_done
+  logic [19:0] clipped_expected;
+
+  always @(posedge clk) begin
+    if (rst_sync_n !== 1'b1) begin
+      clipped_expected = '0;
+    end else if (eng_done) begin
+      clipped_expected = eng_clip_count;
+    end
+  end
+
   // plain registers only; status, ERR and IRQ_STATUS are computed
   function automatic logic [31:0] expected(input int word);
     logic [31:0] value;
     value = model[word];
     case (word)
       'h008 >> 2: value = {6'd0, eng_row, 7'd0, eng_pass, bist_busy, fs_active, stat_active, eng_busy};
+      'h040 >> 2: value = {12'd0, clipped_expected};
       'h080 >> 2: value = {18'd0, bist_fail_map, 1'b0, bist_pass, bist_done, bist_busy};
       default: begin
         if (word >= ('h084 >> 2) && word <= ('h0A8 >> 2)) begin
@@ -380,6 +394,7 @@ module regs_tb;
     eng_busy       = 1'($urandom);
     eng_pass       = 5'($urandom);
     eng_row        = 10'($urandom);
+    eng_clip_count = 20'($urandom);
     stat_active    = 1'($urandom);
     fs_active      = 1'($urandom);
     bist_busy      = 1'($urandom);
@@ -419,6 +434,8 @@ module regs_tb;
     logic [31:0] data;
     logic [31:0] value;
     int          starts;
+    logic [19:0] clip_old;
+    logic [19:0] clip_new;
     if ($test$plusargs("bad_expectation")) begin
       bad_expectation = 1;
     end
@@ -626,6 +643,34 @@ module regs_tb;
       repeat (2) @(negedge clk);
       check(!irq, "irq not cleared");
     end
+
+    // CLIPPED against a done pulse in each cycle around a read of it
+    for (int offset = 0; offset < 4; offset++) begin
+      clip_old = 20'(offset + 1) * 20'h1_1111;
+      clip_new = clip_old ^ 20'hF_0F0F;
+      @(negedge clk);
+      eng_clip_count = clip_old;
+      pulse(0, 8'h00);
+      eng_clip_count = clip_new;
+      fork
+        read(12'h040, data);
+        begin
+          // offset 1 puts the pulse in the read's wait state
+          @(negedge clk);
+          repeat (offset) @(negedge clk);
+          eng_done = 1'b1;
+          @(negedge clk);
+          eng_done = 1'b0;
+        end
+      join
+      value = {12'd0, (offset == 0) ? clip_new : clip_old};
+      check(data === value, $sformatf("CLIPPED with done %0d cycles after the address phase: %h, expected %h",
+                                      offset, data, value));
+      read_check(12'h040, {12'd0, clip_new}, "CLIPPED after done");
+    end
+    write(12'h040, 32'hFFFF_FFFF);
+    read_check(12'h040, {12'd0, clipped_expected}, "CLIPPED after a write");
+    write(12'h00C, 32'h0000_0007);
 
     // transfers during reset get ERROR and have no effect
     @(negedge clk);
