@@ -85,10 +85,13 @@ driven low by the RTL and connected to the chains by scan insertion.
 
 Every stream uses valid/ready. A beat is transferred on a rising edge of
 ``clk`` at which both valid and ready are high. The source holds valid,
-data and sof stable from the cycle in which valid rises until the transfer.
-The block never makes a valid depend combinationally on a ready, and no
-ready depends combinationally on any input. Every stream carries its frame
-or pass in raster order, row 0 first and column 0 first within a row.
+data and sof stable from the cycle in which valid rises until the
+transfer. The block holds an output's valid, data and sof until the
+transfer, except where reset (section 5.1) or a cleared enable
+(sections 4.2 and 4.3) drops the output. The block never makes a valid
+depend combinationally on a ready, and no ready depends combinationally
+on any input. Every stream carries its frame or pass in raster order, row
+0 first and column 0 first within a row.
 
 The sof bit marks the first beat of a frame or pass. The block checks sof
 on every input stream and never uses it to resynchronize. A beat whose sof
@@ -167,12 +170,14 @@ any transfer while the block is in reset            ERROR, no effect
 An ERROR takes two cycles, ``ahb_hreadyout`` low with ``ahb_hresp`` high
 and then both high. During reset ``ahb_hreadyout`` is high at every cycle
 outside such a response, so the bus never stalls, and ``ahb_hrdata`` is
-zero. A read whose address phase was taken before reset keeps its wait
-state in the first reset cycle and completes OKAY with data 0. A write
-whose address phase was taken in the last cycle before reset completes
-OKAY with no effect, because the registers are then held in reset. The first
-transfer whose address phase falls in the cycle after the block leaves
-reset (section 5.1) is served normally.
+zero. A read whose address phase was taken in the last cycle before reset
+keeps its wait state in the first reset cycle and completes OKAY with
+data 0. A read whose wait state is the last cycle before reset completes
+OKAY in the first reset cycle, also with data 0. A write whose address
+phase was taken in the last cycle before reset completes OKAY with no
+effect, because the registers are then held in reset. The first transfer
+whose address phase falls in the cycle after the block leaves reset
+(section 5.1) is served normally.
 
 3.2 Register map
 ----------------
@@ -214,14 +219,27 @@ Offset   Name             Acc   Reset        Contents
                                              correcting pass (section 3.5)
 0x080    ``BIST_STATUS``  RO    0x00000000   [0] busy, [1] done, [2] pass,
                                              [13:4] fail map, bit 4 + i for macro i
-0x084    ``BIST_ADDR0``   RO    0x00000000   [7:0] first failing address of macro 0,
-         .. ``BIST_ADDR9``                   [8] valid; macro i at 0x084 + 4i
+0x084    ``BIST_ADDRi``   RO    0x00000000   [7:0] first failing address of macro i,
+                                             [8] valid; at 0x084 + 4i for i = 0 to 9
 =======  ===============  ====  ===========  ==========================================
 
 Bits that the table does not name read 0, and writes to them are
-ignored. Bits [1:0] of ``REAR_SIZE`` are always zero. The macro numbers
-are 0 to 3 for ``u_ls0`` to ``u_ls3``, 4 to 7 for ``u_ds0`` to ``u_ds3``,
-8 for ``u_bs`` and 9 for ``u_ss``. The default kernel is the 9-tap binomial
+ignored. Every register field is unsigned, and the error field of a record
+(section 2.2) is the only signed field of the interface. Bits [1:0] of
+``REAR_SIZE`` are always zero.
+
+``STATUS`` [1] is high while ``stat_en`` is 1, also while the unit waits
+for a frame or is held idle by BIST, and until the unit has stopped, at
+most one cycle after the write that clears the enable. ``STATUS`` [2]
+follows ``fs_en`` and the front solver in the same way. ``STATUS`` [8:4]
+is the pass in progress, 0 to ``PASSES`` - 1 for the correcting passes and
+``PASSES`` for the blur pass, and is kept after the run. ``STATUS``
+[25:16] is the row that the sequencer issues, 0 to H + 3 with the flush
+rows (H + 4 in the blur pass), and is 0 while the engine is idle.
+``BIST_ADDRi`` reads 0 while no failing address is held.
+
+The macro numbers are 0 to 3 for ``u_ls0`` to ``u_ls3``, 4 to 7 for
+``u_ds0`` to ``u_ds3``, 8 for ``u_bs`` and 9 for ``u_ss``. The default kernel is the 9-tap binomial
 kernel (1, 8, 28, 56, 70, 56, 28, 8, 1) / 256 in Q12, whose taps sum to
 4096 (1120 + 2 x (896 + 448 + 128 + 16)).
 
@@ -230,7 +248,9 @@ kernel (1, 8, 28, 56, 70, 56, 28, 8, 1) / 256 in Q12, whose taps sum to
 
 ``ERR`` bits are set by the events named in the map and cleared by
 writing 1. ``IRQ_STATUS`` [0] and [1] are set when the engine finishes its
-blur pass and when a BIST run ends. ``IRQ_STATUS`` [2] follows the OR of
+blur pass and when a BIST run ends.
+When an event and a write that clears its bit act at the same edge, the
+bit is set, so no event is lost. ``IRQ_STATUS`` [2] follows the OR of
 ``ERR``. ``ahb_irq`` is high when any bit of ``IRQ_STATUS`` is set together
 with its bit of ``IRQ_ENABLE``, and changes one cycle after either register.
 
@@ -239,13 +259,21 @@ with its bit of ``IRQ_ENABLE``, and changes one cycle after either register.
 
 Each unit takes a copy of the configuration when it starts: the engine on
 ``eng_start``, and the statistics unit and the front solver when they
-begin to wait for a frame, one cycle after their enable rises and in the
-cycle after each frame's last beat. A write during a run has no effect
-until the next start.
+begin to wait for a frame. These two copy the value that ``REAR_SIZE``
+holds in the second cycle after the write that sets their enable
+completes (after BIST ends, if BIST is busy then), and in the cycle after
+the last pixel of each frame on ``dma_spix`` or ``dma_fpix``. A write
+during a run has no effect until the next start. The three units work on
+three frames and take their copies at their own starts, so ``REAR_SIZE``
+must be changed only while the engine is idle and ``stat_en`` and
+``fs_en`` are 0.
+
 A start with W outside 4 to 960 or H outside 1 to 540 is refused, sets
-``ERR`` [7] and leaves the unit idle. The statistics unit and the front
-solver check the size when they begin to wait for a frame, so ``ERR`` [7]
-can be set before any beat arrives.
+``ERR`` [7] and leaves the unit idle. An engine start refused because the
+engine or BIST is busy sets ``ERR`` [4] alone, since the size is checked
+only for a start that would otherwise run. The statistics unit and the
+front solver check the size when they begin to wait for a frame, so
+``ERR`` [7] can be set before any beat arrives.
 
 3.5 Clipped points
 ------------------
@@ -286,7 +314,8 @@ with ``dma_rout_kind`` = 1. The first output record of each pass has
 output record of the blur pass; it falls, and ``IRQ_STATUS`` [0] is set,
 within eight cycles after that record's handshake.
 A start while the engine is busy or BIST is busy is refused and sets
-``ERR`` [4]. ``dma_rin_ready`` is low while the engine is idle.
+``ERR`` [4]. Section 4.4 gives the outcome of starts that meet other
+requests. ``dma_rin_ready`` is low while the engine is idle.
 
 4.2 Statistics unit
 -------------------
@@ -294,9 +323,15 @@ A start while the engine is busy or BIST is busy is refused and sets
 While ``CTRL.stat_en`` is 1, the unit takes frames of 4H rows of 4W
 pixels on ``dma_spix`` and writes H x W/2 target records on ``dma_tgt``.
 Target record points carry error 0, the target T and the initial estimate
-16 T. The records of block row j leave while pixel row 4j + 3 streams in
-and shortly after it. Clearing ``stat_en`` stops the unit at once and
-drops the frame in progress, with the records still queued.
+16 T. The records of block row j leave while pixel row 4j + 3 streams in.
+The last of them is transferred at most 6 cycles after the last pixel of
+that row while ``dma_tgt_ready`` is high.
+
+Clearing ``stat_en`` drops the frame in progress. When the write that
+clears it completes at edge E, a handshake on ``dma_spix`` or ``dma_tgt``
+at edge E + 1 still belongs to the dropped frame. From E + 1
+``dma_spix_ready`` and ``dma_tgt_valid`` are low, and every record that
+the unit still holds is dropped without a transfer.
 
 4.3 Front solver and rear cells
 -------------------------------
@@ -304,21 +339,28 @@ drops the frame in progress, with the records still queued.
 While ``CTRL.fs_en`` is 1, the front solver takes, for each frame, the
 (H + 1) x W blur beats on ``dma_blur`` and 4H x 4W pixels on
 ``dma_fpix``, and writes 4H x 4W panel pixels on ``panel_front`` and
-H x W rear cells on ``panel_rear``. Clearing ``fs_en`` stops the unit at
-once and drops the frame in progress, with the panel pixels and rear cells
-still queued.
+H x W rear cells on ``panel_rear``.
 
 The front solver accepts blur row 0 before front pixel (0, 0), and blur
-row r + 1 during front row 4r + 1. Beat (r + 1, c) is accepted at most
-four beats ahead of front pixel (4r + 1, 4c), and that pixel is accepted
-only once the beat is held, so a late blur beat stalls the front stream
-and an early one waits. The drive field of beat (r + 1, c) is rear cell
+row r + 1 during front row 4r + 1. Beat (r + 1, c) is accepted no earlier
+than the second edge after front pixel (4r + 1, 4c - 5), and for c < 2
+no earlier than the second edge after the last pixel of front row 4r.
+Front pixel (4r + 1, 4c) is accepted no earlier than the second edge
+after beat (r + 1, c), so a late blur beat stalls the front stream and an
+early one waits. The drive field of beat (r + 1, c) is rear cell
 (r, c), which is offered on ``panel_rear`` in the cycle after front pixel
 (4r + 1, 4c) is accepted. A front pixel accepted in cycle t is offered on
 ``panel_front`` in cycle t + 6. Both outputs have queues, and the front
 solver holds ``dma_fpix_ready`` low when either queue could overflow, so
 these two offsets grow only while a panel holds its ready low, and the
 rear timing controller needs to add only the front latency of 6 cycles.
+
+Clearing ``fs_en`` drops the frame in progress. When the write that
+clears it completes at edge E, a handshake on ``dma_blur``, ``dma_fpix``,
+``panel_front`` or ``panel_rear`` at edge E + 1 still belongs to the
+dropped frame. From E + 1 the two readies and the two panel valids are
+low, and every panel pixel and rear cell that the unit still holds is
+dropped without a transfer.
 
 4.4 Memory BIST
 ---------------
@@ -330,18 +372,26 @@ run lasts, at most 2,999 cycles from the start request to ``done``.
 
 The outcome of requests that meet is given below.
 
-===============================================  =======================================
-Requests                                          Outcome
-===============================================  =======================================
-BIST start while the engine is busy, or           refused, ``ERR`` [5], no run
-``stat_en`` or ``fs_en`` is 1
-BIST start while BIST is busy                     ignored, ``ERR`` [6], the run goes on
-AHB and TAP starts in the same ``clk`` cycle      one run, neither flagged
-``eng_start`` while BIST is busy                  refused, ``ERR`` [4]
-``stat_en`` or ``fs_en`` set while BIST is busy   the unit stays idle until BIST ends
-Stream beat offered while BIST is busy            not accepted, ready low
-Configuration write while a pass runs             no effect until the next start
-===============================================  =======================================
+=========================================================================  =====================================
+Requests                                                                   Outcome
+=========================================================================  =====================================
+BIST start while BIST is idle and the engine is busy                       refused, ``ERR`` [5], no run
+BIST start while BIST is idle and ``stat_en`` or ``fs_en`` is 1            refused, ``ERR`` [5], no run
+``bist_start`` in the write that clears ``stat_en`` or ``fs_en``           refused, ``ERR`` [5], no run, because
+                                                                           the unit stops one cycle later
+BIST start while BIST is busy, whatever the enables                        ignored, ``ERR`` [6], the run goes on
+AHB and TAP starts in the same ``clk`` cycle                               one run, neither flagged
+``eng_start`` and ``bist_start`` in one ``CTRL`` write, all idle           both start, and the engine takes no
+                                                                           record until BIST ends
+``eng_start`` while BIST is busy                                           refused, ``ERR`` [4]
+Start whose write completes at the edge where ``STATUS`` [0] or [3] falls  accepted
+``stat_en`` or ``fs_en`` set while BIST is busy                            the unit stays idle until BIST ends
+Stream beat offered while BIST is busy                                     not accepted, ready low
+Configuration write while a pass runs                                      no effect until the next start
+=========================================================================  =====================================
+
+A start that begins a run clears done, pass, the fail map and every
+``BIST_ADDRi``.
 
 5 Resets
 ========
@@ -390,21 +440,21 @@ caught by it either starts BIST or does not.
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register.
 Capture-IR loads 0b0001. The instructions are listed below.
 
-=======  ==============  ======  ===============================================
-Code     Name            DR      Contents
-=======  ==============  ======  ===============================================
-0x1      ``IDCODE``      32      0x1D150F0F on capture
-0x8      ``BIST_CTRL``   4       update: [0] start, [1] status request;
-                                 capture: [0] request pending, [1] acknowledged,
-                                 [2] aborted, [3] last start refused or ignored
-0x9      ``BIST_RESULT`` 103     capture: [0] busy, [1] done, [2] pass,
-                                 [12:3] fail map, [102:13] first failing
-                                 addresses, 9 bits for each macro (address
-                                 in the low 8, valid above), macro 0 in
-                                 the lowest bits
-0xF      ``BYPASS``      1       0 on capture
-other    ``BYPASS``      1
-=======  ==============  ======  ===============================================
+=======  ===============  ======  ===============================================
+Code     Name             DR      Contents
+=======  ===============  ======  ===============================================
+0x1      ``IDCODE``       32      0x1D150F0F on capture
+0x8      ``BIST_CTRL``    4       update: [0] start, [1] status request;
+                                  capture: [0] request pending, [1] acknowledged,
+                                  [2] aborted, [3] last start refused or ignored
+0x9      ``BIST_RESULT``  103     capture: [0] busy, [1] done, [2] pass,
+                                  [12:3] fail map, [102:13] first failing
+                                  addresses, 9 bits for each macro (address
+                                  in the low 8, valid above), macro 0 in
+                                  the lowest bits
+0xF      ``BYPASS``       1       0 on capture
+other    ``BYPASS``       1
+=======  ===============  ======  ===============================================
 
 Shift-DR moves bits in at ``tap_tdi`` toward ``tap_tdo``, least significant
 bit first out, and ``tap_tdo`` is 0 outside the shift states. The block has
@@ -421,13 +471,15 @@ is already pending, in which case it is ignored. On the request the
 ``clk`` side applies a start (bit 0) with the rules of section 4.4, copies
 the BIST status into a snapshot once, in the cycle before it raises the
 acknowledge, and acknowledges. The snapshot holds until the next command,
-so ``BIST_RESULT`` gives the status at the request, however long the
-host waits before it reads. The TAP side loads the
-snapshot into the ``BIST_RESULT`` register when it sees the acknowledge and
-then drops the request. Bit 0 of the ``BIST_CTRL`` capture stays set
-until the acknowledge has fallen again, and a command sent while it is set
-is ignored. Bit 3 changes only on start commands. A host polls
-``BIST_CTRL`` until bit 1 is set and bit 0 is clear, then reads
+so ``BIST_RESULT`` gives the status at the request, however long the host
+waits before it reads. The TAP side loads the snapshot into the
+``BIST_RESULT`` register when it sees the acknowledge and then drops the
+request. Bit 0 of the ``BIST_CTRL`` capture stays set until the
+acknowledge has fallen again, and a command sent while it is set is
+ignored. Bit 3 changes only on start commands and on ``trst_n``, which
+clears it. A host polls ``BIST_CTRL`` until bit 0 is clear. Bit 1 is then
+set for an acknowledged command, and bit 2 for a command that a fabric
+reset aborted, which is sent again. After an acknowledge the host reads
 ``BIST_RESULT``, which reads 0 before the first command after ``trst_n``.
-``trst_n`` also clears the aborted bit. Each command takes about four
-``tck`` cycles and four ``clk`` cycles.
+A new command clears bit 2, and ``trst_n`` also clears it. Each command
+takes about four ``tck`` cycles and four ``clk`` cycles.

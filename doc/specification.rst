@@ -413,6 +413,10 @@ handshake whose request and acknowledge pass such synchronizers. In
 ``set_false_path -hold``. The scan modes time the two clocks together
 (section 6.1).
 
+The crossings work at any ratio of the ``clk`` and ``tck`` frequencies.
+``clk`` may stop while the engine, both streaming units and BIST are idle,
+and a TAP command sent meanwhile completes when ``clk`` runs again.
+
 4.2 Clock trees
 ---------------
 
