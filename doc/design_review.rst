@@ -159,8 +159,9 @@ test or run that covers it. Bench runs are named by their plusargs
      - A fabric reset while ``tck`` is stopped leaves the TAP request high
        against a ``clk`` side that waits for a low level.
      - high
-     - The TAP side has a reset synchronizer cleared asynchronously by
-       ``rst_n``, and a pending request drops from its output.
+     - The TAP side has a reset synchronizer on ``tck`` whose first stage
+       ``rst_n`` clears asynchronously, and a pending request drops from
+       its output.
      - ``resets`` (``rst_n`` pulse with ``tck`` stopped mid-request)
    * - R3-1
      - ``trst_n`` falling within about 30 ps of the ``clk`` edge that

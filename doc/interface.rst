@@ -361,10 +361,36 @@ the BIST results. ``rst_n`` must be low for at least 4 cycles of ``clk``
 while ``clk`` runs.
 
 A fabric reset alone also aborts a TAP command in flight. The TAP side of
-the crossing is cleared asynchronously by ``rst_n`` and released by two
-``tck`` edges, so the first ``tck`` edge after any ``rst_n`` pulse drops a
-pending request, even if ``tck`` was stopped during the pulse. The TAP's
-``BIST_CTRL`` capture then reports the command as aborted.
+the crossing holds an ``rst_n`` pulse without ``tck`` and passes it to its
+registers through a two-flop synchronizer on ``tck``, so the request, the
+status bits and ``BIST_RESULT`` take the reset at the same rising edge of
+``tck``. The edges at which the TAP side is in reset are counted from the
+first rising edge of ``tck`` after the change of ``rst_n``, as given below.
+
+===============================  ==========================================
+``rst_n``                        TAP side in reset
+===============================  ==========================================
+falls                            from the 3rd ``tck`` edge, or the 4th if
+                                 ``rst_n`` falls within the setup window
+                                 of the 1st
+rises                            up to the 3rd ``tck`` edge, or the 4th if
+                                 ``rst_n`` rises within the recovery
+                                 window of the 1st
+falls and rises between two      at the 3rd ``tck`` edge only, or the 3rd
+edges, or while ``tck`` is       and 4th if ``rst_n`` rises within the
+stopped                          recovery window of the 1st
+===============================  ==========================================
+
+At each of these edges a pending request is dropped and the command is
+recorded as aborted at the same edge, and ``BIST_RESULT`` keeps its
+previous snapshot. The ``BIST_CTRL`` capture shows the abort from the next
+edge on. A scan that leaves Run-Test/Idle at the first edge after a pulse
+during which ``tck`` was stopped therefore still captures the request as
+pending, and the host's next poll reads it as aborted. A command taken at
+the first or second edge after ``rst_n`` falls is aborted with the rest.
+If ``rst_n`` has risen by then, the ``clk`` side may have taken the
+command's start after its own reset, and that BIST run goes on although
+the command is reported as aborted.
 
 5.2 Test reset
 --------------

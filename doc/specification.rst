@@ -456,12 +456,19 @@ asynchronous reset.
 reset flops, as IEEE 1149.1 requires, because a release synchronizer
 would make the TAP ignore the first two ``tck`` edges (case R2-3).
 
-The TAP side of the crossing has its own reset synchronizer, cleared
-asynchronously by ``rst_n`` and released by ``tck``. A pending request is
-dropped while it is asserted, so a fabric reset during a stopped ``tck``
-can't leave the request high against a ``clk`` side that waits for a low
-level (case R2-4). The ``clk`` side acts only on a rising request that
-follows a low level seen since its own reset.
+The TAP side of the crossing has its own reset synchronizer on ``tck``.
+Its first stage is cleared asynchronously by ``rst_n`` and holds a pulse
+while ``tck`` is stopped. A two-flop synchronizer without reset reads that
+stage and nothing else does, so the level read by the request, status and
+result registers changes only at ``tck`` edges and all of them take the
+reset at the same edge. Read directly by those registers, the asynchronous
+fall would reach each of them at its own time near an edge, and could drop
+the request without recording the abort or load only part of
+``BIST_RESULT``. A pending request is dropped while the synchronized level
+is low, so a fabric reset during a stopped ``tck`` can't leave the request
+high against a ``clk`` side that waits for a low level (case R2-4). The
+``clk`` side acts only on a rising request that follows a low level seen
+since its own reset.
 
 The start bit of a TAP command, which the ``clk`` side samples while the
 request is high, has no test reset. ``trst_n`` clears the request
@@ -488,10 +495,13 @@ in reset for a cycle or two.
 first synchronizer stage takes is one cycle of reset, three edges later,
 so 4 cycles give at least 3 cycles of reset, against the 1 that the
 synchronous clear of every control register needs. The
-``clk`` side of the crossing clears in the same cycles. The TAP side is
-cleared at once and holds the request low until two ``tck`` edges after
-``rst_n`` rises. ``trst_n`` must be low for 10 ns, since it acts without
-``tck``.
+``clk`` side of the crossing clears in the same cycles. The TAP side
+needs no ``tck`` during the pulse. It is in reset from the third ``tck``
+edge after ``rst_n`` falls up to the third edge after ``rst_n`` rises,
+each one edge later when ``rst_n`` changes within the setup or recovery
+window of the first ``tck`` edge, so a pulse between two ``tck`` edges acts
+at the third edge alone. ``trst_n`` must be low for 10 ns, since it acts
+without ``tck``.
 
 5 Modes
 =======

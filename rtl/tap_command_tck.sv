@@ -35,6 +35,8 @@ module tap_command_tck (
   // Synchronizers
   // ================================================================
 
+  // fabric_ready is data to every register below and must change only at
+  // tck edges, so that they all take a fabric reset at the same edge.
   tdls_reset_sync_async u_fabric_reset (
     .clk        (tck),
     .rst_n      (rst_n),

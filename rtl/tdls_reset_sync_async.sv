@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // tdls_reset_sync_async.sv
-// Reset synchronizer, asynchronous assert, release on clk
+// Reset synchronizer with asynchronous pulse capture
 // ------------------------------------------------------------------
 
 module tdls_reset_sync_async (
@@ -11,18 +11,26 @@ module tdls_reset_sync_async (
 );
 
   logic stage1;
-  logic stage2;
+  logic resync_n;
 
+  // Capture, so that a pulse is held while clk is stopped
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= 1'b0;
-      stage2 <= 1'b0;
     end else begin
       stage1 <= 1'b1;
-      stage2 <= stage1;
     end
   end
 
-  assign rst_sync_n = scan_mode ? rst_n : stage2;
+  // The capture falls at any point of a clk cycle, so it is synchronized
+  // again and nothing else reads it. The output then changes only at clk
+  // edges, and every register that reads it takes the reset at one edge.
+  tdls_sync u_sync (
+    .clk (clk),
+    .d   (stage1),
+    .q   (resync_n)
+  );
+
+  assign rst_sync_n = scan_mode ? rst_n : resync_n;
 
 endmodule

@@ -91,7 +91,7 @@ reason = "in the scan modes clk and tck run in phase from the tester, and rst_n,
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "bist"]
-reason = "rst_n enters clk through the two-flop reset synchronizer and tck through the TAP side's synchronizer, which it clears asynchronously"
+reason = "rst_n enters clk through the two-flop reset synchronizer, and tck through the TAP side's capture flop, which it clears asynchronously and which only a two-flop synchronizer on tck reads; the TAP side's registers read that synchronizer's output"
 
 [[crossing]]
 scheme = "other"
