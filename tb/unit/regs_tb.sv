@@ -218,6 +218,7 @@ module regs_tb;
   bit          r_resp  [SLOTS];
   int          r_waits [SLOTS];
   bit          r_first [SLOTS];
+  time         r_end   [SLOTS];
   int          count = 0;
 
   task automatic add(input bit sel, input bit write, input logic [11:0] addr, input logic [2:0] size,
@@ -260,6 +261,7 @@ module regs_tb;
         if (d >= 0) begin
           r_data[d] = hrdata;
           r_resp[d] = hresp;
+          r_end[d]  = $time;
         end
         d = (a < count) ? a : -1;
         if (d >= 0) begin
@@ -377,6 +379,134 @@ module regs_tb;
   end
 
   // ================================================================
+  // Engine and BIST responders
+  // ================================================================
+
+  // While units_live is set, the status inputs answer the start pulses as
+  // seq_config and bist_ctrl do. A start is decided in the cycle in which
+  // the pulse is high, and busy, done, pass and the results change at the
+  // edge that ends that cycle. done and bist_end are high in the last busy
+  // cycle.
+  bit          units_live  = 0;
+  int          run_cycles  = 20;
+  int          eng_left    = 0;
+  int          bist_left   = 0;
+  time         eng_fall    = 0;
+  time         bist_fall   = 0;
+  logic [9:0]  next_map    = '0;
+  logic [89:0] next_addr   = '0;
+  logic        size_ok;
+
+  assign size_ok = (cfg_width[1:0] == 2'd0) && (cfg_width >= 10'd4) && (cfg_width <= 10'd960) &&
+                   (cfg_height >= 10'd1) && (cfg_height <= 10'd540);
+
+  always @(posedge clk) begin
+    if (units_live) begin
+
+      // engine
+      if (eng_start && !eng_busy && !bist_busy && size_ok) begin
+        eng_busy <= 1'b1;
+        eng_left <= run_cycles;
+      end else if (eng_done) begin
+        eng_busy <= 1'b0;
+        eng_done <= 1'b0;
+        eng_fall = $time;
+      end else if (eng_busy) begin
+        eng_left <= eng_left - 1;
+        eng_done <= (eng_left == 2);
+      end
+
+      // BIST
+      if (bist_start && !bist_busy && !(eng_busy || stat_active || fs_active)) begin
+        bist_busy      <= 1'b1;
+        bist_done      <= 1'b0;
+        bist_pass      <= 1'b0;
+        bist_fail_map  <= '0;
+        bist_fail_addr <= '0;
+        bist_left      <= run_cycles;
+      end else if (bist_end) begin
+        bist_busy      <= 1'b0;
+        bist_end       <= 1'b0;
+        bist_done      <= 1'b1;
+        bist_pass      <= (next_map == '0);
+        bist_fail_map  <= next_map;
+        bist_fail_addr <= next_addr;
+        bist_fall = $time;
+      end else if (bist_busy) begin
+        bist_left <= bist_left - 1;
+        bist_end  <= (bist_left == 2);
+      end
+
+      // refused and ignored starts
+      err_set <= {eng_start & ~eng_busy & ~bist_busy & ~size_ok,
+                  bist_start & bist_busy,
+                  bist_start & ~bist_busy & (eng_busy | stat_active | fs_active),
+                  eng_start & (eng_busy | bist_busy),
+                  4'd0};
+    end
+  end
+
+  // ================================================================
+  // Start visibility
+  // ================================================================
+
+  // A CTRL write with two reads right behind it. The first read's address
+  // phase is taken at the edge where the write completes.
+  task automatic start_and_read(input logic [31:0] ctrl, input logic [11:0] first, input logic [11:0] second,
+                                output logic [31:0] first_data, output logic [31:0] second_data);
+    add(1, 1, 12'h004, 3'd2, 2'b10, ctrl);
+    add(1, 0, first, 3'd2, 2'b10, 0);
+    add(1, 0, second, 3'd2, 2'b10, 0);
+    run();
+    expect_okay(0, 0, "start write");
+    expect_okay(1, 1, $sformatf("read %h after a start", first));
+    expect_okay(2, 1, $sformatf("read %h after a start", second));
+    first_data  = r_data[1];
+    second_data = r_data[2];
+  endtask
+
+  task automatic expect_word(input logic [31:0] data, input logic [31:0] value, input string name);
+    check(data === value, $sformatf("%s: read %h, expected %h", name, data, value));
+  endtask
+
+  // BIST run to its end, with the given fail map and addresses
+  task automatic bist_run(input logic [9:0] map, input logic [89:0] addr);
+    next_map  = map;
+    next_addr = addr;
+    write(12'h004, 32'h0000_0008);
+    wait (bist_busy === 1'b1);
+    wait (bist_busy === 1'b0);
+    read_check(12'h080, {18'd0, map, 1'b0, map == '0, 2'b10}, "BIST_STATUS after a run");
+  endtask
+
+  task automatic eng_wait_idle();
+    wait (eng_busy === 1'b0);
+    @(negedge clk);
+  endtask
+
+  task automatic bist_wait_idle();
+    wait (bist_busy === 1'b0);
+    @(negedge clk);
+  endtask
+
+  // ERR after a start, then cleared
+  task automatic err_after_start(input logic [7:0] value, input string name);
+    repeat (2) @(negedge clk);
+    read_check(12'h014, {24'd0, value}, name);
+    write(12'h014, 32'h0000_00FF);
+    write(12'h00C, 32'h0000_0007);
+  endtask
+
+  // Returns one cycle ahead of the address phase of a transfer that
+  // then completes at the edge where the running unit's busy falls.
+  task automatic align_to_end(input bit bist);
+    do begin
+      @(posedge clk);
+      #1;
+    end while ((bist ? bist_left : eng_left) != 2);
+  endtask
+
+  // ================================================================
   // Stimulus
   // ================================================================
 
@@ -436,6 +566,7 @@ module regs_tb;
     int          starts;
     logic [19:0] clip_old;
     logic [19:0] clip_new;
+    logic [89:0] fail_address;
     if ($test$plusargs("bad_expectation")) begin
       bad_expectation = 1;
     end
@@ -671,6 +802,132 @@ module regs_tb;
     write(12'h040, 32'hFFFF_FFFF);
     read_check(12'h040, {12'd0, clipped_expected}, "CLIPPED after a write");
     write(12'h00C, 32'h0000_0007);
+
+    // A start is seen by a read whose address phase is taken at the edge
+    // where the CTRL write completes. The responders stand in for the
+    // engine and BIST controllers from here on.
+    write(12'h004, 32'h0000_0000);
+    model_write('h004 >> 2, 32'h0000_0000);
+    write(12'h018, 32'h021C_03C0);
+    model_write('h018 >> 2, 32'h021C_03C0);
+    @(negedge clk);
+    eng_busy       = 1'b0;
+    eng_done       = 1'b0;
+    eng_pass       = '0;
+    eng_row        = '0;
+    stat_active    = 1'b0;
+    fs_active      = 1'b0;
+    bist_busy      = 1'b0;
+    bist_done      = 1'b0;
+    bist_pass      = 1'b0;
+    bist_end       = 1'b0;
+    bist_fail_map  = '0;
+    bist_fail_addr = '0;
+    err_set        = '0;
+    units_live     = 1;
+    write(12'h014, 32'h0000_00FF);
+    write(12'h00C, 32'h0000_0007);
+
+    // BIST start after a passing run, STATUS and then BIST_STATUS
+    bist_run('0, '0);
+    start_and_read(32'h0000_0008, 12'h008, 12'h080, data, value);
+    expect_word(data, 32'h0000_0008, "STATUS at the BIST start edge");
+    expect_word(value, 32'h0000_0001, "BIST_STATUS after STATUS at the BIST start edge");
+    bist_wait_idle();
+    err_after_start(8'h00, "ERR after a BIST start");
+
+    // BIST_STATUS first
+    bist_run('0, '0);
+    start_and_read(32'h0000_0008, 12'h080, 12'h008, data, value);
+    expect_word(data, 32'h0000_0001, "BIST_STATUS at the BIST start edge");
+    expect_word(value, 32'h0000_0008, "STATUS after BIST_STATUS at the BIST start edge");
+    bist_wait_idle();
+
+    // each BIST_ADDRi at the start edge, after a run that failed everywhere
+    for (int i = 0; i < 10; i++) begin
+      for (int m = 0; m < 10; m++) begin
+        fail_address[9 * m +: 9] = {1'b1, 8'(8'h5A + 17 * m + i)};
+      end
+      bist_run(10'h3FF, fail_address);
+      start_and_read(32'h0000_0008, 12'(12'h084 + 4 * i), 12'h080, data, value);
+      expect_word(data, 32'h0000_0000, $sformatf("BIST_ADDR%0d at the BIST start edge", i));
+      expect_word(value, 32'h0000_0001, $sformatf("BIST_STATUS after BIST_ADDR%0d", i));
+      bist_wait_idle();
+    end
+
+    // a BIST start whose write completes at the edge where the run ends
+    // is accepted
+    bist_run('0, '0);
+    next_map = 10'h001;
+    write(12'h004, 32'h0000_0008);
+    align_to_end(1);
+    start_and_read(32'h0000_0008, 12'h080, 12'h008, data, value);
+    check(r_end[0] == bist_fall, "start write did not complete at the edge where the BIST run ended");
+    expect_word(data, 32'h0000_0001, "BIST_STATUS at a start on the run's last edge");
+    expect_word(value, 32'h0000_0008, "STATUS at a start on the run's last edge");
+    bist_wait_idle();
+    err_after_start(8'h00, "ERR after a start on the run's last edge");
+
+    // refused BIST starts leave the last result in place
+    next_map = '0;
+    bist_run('0, '0);
+    write(12'h004, 32'h0000_0001);
+    wait (eng_busy === 1'b1);
+    start_and_read(32'h0000_0008, 12'h080, 12'h008, data, value);
+    expect_word(data, 32'h0000_0006, "BIST_STATUS at a BIST start refused while the engine runs");
+    expect_word(value, 32'h0000_0001, "STATUS at a BIST start refused while the engine runs");
+    eng_wait_idle();
+    err_after_start(8'h20, "ERR after a BIST start refused while the engine runs");
+    for (int enable = 1; enable <= 2; enable++) begin
+      write(12'h004, 32'(1 << enable));
+      @(negedge clk);
+      stat_active = (enable == 1);
+      fs_active   = (enable == 2);
+      start_and_read(32'h0000_0008 | 32'(1 << enable), 12'h080, 12'h008, data, value);
+      expect_word(data, 32'h0000_0006, $sformatf("BIST_STATUS at a BIST start refused with CTRL bit %0d set", enable));
+      expect_word(value, 32'(1 << enable), $sformatf("STATUS at a BIST start refused with CTRL bit %0d set", enable));
+      write(12'h004, 32'h0000_0000);
+      @(negedge clk);
+      stat_active = 1'b0;
+      fs_active   = 1'b0;
+      err_after_start(8'h20, "ERR after a BIST start refused for an enabled unit");
+    end
+
+    // engine start while idle with a valid size
+    start_and_read(32'h0000_0001, 12'h008, 12'h080, data, value);
+    expect_word(data, 32'h0000_0001, "STATUS at the engine start edge");
+    expect_word(value, 32'h0000_0006, "BIST_STATUS after STATUS at the engine start edge");
+    eng_wait_idle();
+    err_after_start(8'h00, "ERR after an engine start");
+
+    // an engine start whose write completes at the edge where the run ends
+    write(12'h004, 32'h0000_0001);
+    align_to_end(0);
+    start_and_read(32'h0000_0001, 12'h008, 12'h080, data, value);
+    check(r_end[0] == eng_fall, "start write did not complete at the edge where the engine run ended");
+    expect_word(data, 32'h0000_0001, "STATUS at an engine start on the run's last edge");
+    eng_wait_idle();
+    err_after_start(8'h00, "ERR after an engine start on the run's last edge");
+
+    // refused engine starts: size out of range, BIST busy
+    write(12'h018, 32'h021C_0000);
+    start_and_read(32'h0000_0001, 12'h008, 12'h080, data, value);
+    expect_word(data, 32'h0000_0000, "STATUS at an engine start with width 0");
+    err_after_start(8'h80, "ERR after an engine start with width 0");
+    write(12'h018, model['h018 >> 2]);
+    write(12'h004, 32'h0000_0008);
+    wait (bist_busy === 1'b1);
+    start_and_read(32'h0000_0001, 12'h008, 12'h080, data, value);
+    expect_word(data, 32'h0000_0008, "STATUS at an engine start refused while BIST runs");
+    expect_word(value, 32'h0000_0001, "BIST_STATUS at an engine start refused while BIST runs");
+    bist_wait_idle();
+    err_after_start(8'h10, "ERR after an engine start refused while BIST runs");
+
+    units_live = 0;
+    @(negedge clk);
+    random_status();
+    err_set = '0;
+    check_all("after the start cases");
 
     // transfers during reset get ERROR and have no effect
     @(negedge clk);
