@@ -13,7 +13,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export TMPDIR := /tmp
 
-.PHONY: all test ci check-model check-vt four-state signoff-function signoff-early signoff help
+.PHONY: all test ci check-model check-vt check-resets four-state signoff-function signoff-early signoff help
 
 all: place
 
@@ -38,6 +38,9 @@ check-model:
 
 four-state:
 	sh scripts/four_state.sh
+
+check-resets:
+	$(PYTHON) scripts/reset_fanout.py
 
 check-vt: $(BUILD)/pnr/place.odb
 	openroad -no_init -no_splash -exit scripts/check_vt.tcl
