@@ -19,7 +19,7 @@ TB_FAULTS  := u_ls0:137:77:0,u_ss:201:63:1
 TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
                       --x-initial unique --x-assign unique --top-module $(TB_TOP)
 
-.PHONY: sim sim-build cases
+.PHONY: sim sim-build cases unit
 
 # ==================================================================
 # Build
@@ -65,3 +65,23 @@ sim: $(TB_BUILD)/obj/$(TB_TOP)
 
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# ==================================================================
+# Unit benches
+# ==================================================================
+
+UNIT_RUNS ?= $(sort $(wildcard tb/unit/*_run.sh))
+
+unit:
+	@mkdir -p $(BUILD)/unit; \
+	failed=0; \
+	for script in $(UNIT_RUNS); do \
+	  name=$$(basename $$script _run.sh); \
+	  log=$(BUILD)/unit/$$name.log; \
+	  start=$$(date +%s%N); \
+	  if sh $$script > $$log 2>&1; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	  ms=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  printf "%-10s %5d.%03d s  %s  %s\n" "$$name" $$((ms / 1000)) $$((ms % 1000)) "$$verdict" "$$log"; \
+	done; \
+	echo "$$failed failed"; \
+	test $$failed -eq 0

@@ -313,7 +313,9 @@ vectors), `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make views-readback` (the read-back alone),
 `make scan-sim`, `make bist-sim`, `make layout-image` (the picture above,
 copied to `runs/layout.png`), `make check_floorplan`, `make check-vt`,
-`make four-state`, and for the ECO `make eco-source`, `make eco-synth`,
+`make four-state`, `make unit` (every unit bench in `tb/unit/`),
+`make check-resets` (no asynchronously asserted reset level is data to
+more than one register), and for the ECO `make eco-source`, `make eco-synth`,
 `make eco-patch`, `make eco1`, `make eco-views`, `make eco-checks`,
 `make eco-signoff-function`.
 
