@@ -234,6 +234,12 @@ blur pass and when a BIST run ends. ``IRQ_STATUS`` [2] follows the OR of
 ``ERR``. ``ahb_irq`` is high when any bit of ``IRQ_STATUS`` is set together
 with its bit of ``IRQ_ENABLE``, and changes one cycle after either register.
 
+A start written to ``CTRL`` that is refused or ignored sets its bit of
+``ERR`` ([4] to [7]) at the rising edge after the one at which the write
+completes. A read whose address phase is taken at the edge where the
+write completes returns the bit clear, and a read whose address phase is
+taken one edge later returns it set.
+
 3.4 Configuration timing
 ------------------------
 
@@ -247,8 +253,8 @@ A start with W outside 4 to 960 or H outside 1 to 540 is refused, sets
 solver check the size when they begin to wait for a frame, so ``ERR`` [7]
 can be set before any beat arrives.
 
-3.5 Clipped points
-------------------
+3.5 Clipped points and read timing
+----------------------------------
 
 ``CLIPPED`` holds the number of rear points whose residual ``res`` was
 non-zero in the last correcting pass of the last engine run, that is, the
@@ -270,6 +276,15 @@ change at E.
 ``rst_n`` clears ``CLIPPED`` to 0 together with any count in progress. A
 run cut short by a reset never writes it, so it reads 0 until a later run
 ends.
+
+A start written to ``CTRL`` is seen by a read whose address phase is
+taken at the edge where the write completes. After an accepted engine
+start that read returns ``STATUS`` [0] = 1. After an accepted BIST start
+it returns ``STATUS`` [3] = 1, ``BIST_STATUS`` = 0x00000001 (busy, with
+done, pass and the fail map clear) and 0 in every ``BIST_ADDRi``. A start
+that is refused or ignored changes none of these. A start whose write
+completes at the edge E where a run of the same unit ends is accepted, so
+``STATUS`` [0] or [3] then reads 1 at E and later.
 
 4 Operation
 ===========

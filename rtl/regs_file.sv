@@ -263,6 +263,31 @@ module regs_file (
   end
 
   // ================================================================
+  // Start cycle
+  // ================================================================
+
+  // The engine and BIST set busy and clear their results one edge after
+  // the start cycle, so a read sampled in that cycle shows an accepted
+  // CTRL start itself. These copies of the launch conditions of seq_config
+  // and bist_ctrl must stay the same as theirs.
+  logic size_ok_q;
+  logic eng_launch;
+  logic bist_launch;
+
+  // The size check is registered to keep it off the read path. It lags
+  // REAR_SIZE by one cycle, which no start sees, because a REAR_SIZE
+  // write can't complete at the edge that registers a start.
+  always_ff @(posedge clk) begin
+    size_ok_q <= (width_q != 8'd0)
+               & (width_q <= 8'd240)
+               & (height_q != 10'd0)
+               & (height_q <= 10'd540);
+  end
+
+  assign eng_launch  = eng_start_q & ~eng_busy & ~bist_busy & size_ok_q;
+  assign bist_launch = bist_start_q & ~bist_busy & ~eng_busy & ~stat_active & ~fs_active;
+
+  // ================================================================
   // Read multiplexer
   // ================================================================
 
@@ -271,7 +296,8 @@ module regs_file (
     case (word_address)
       ADDR_ID:          read_data = ID_VALUE;
       ADDR_CTRL:        read_data = {29'd0, fs_enable_q, stat_enable_q, 1'b0};
-      ADDR_STATUS:      read_data = {6'd0, eng_row, 7'd0, eng_pass, bist_busy, fs_active, stat_active, eng_busy};
+      ADDR_STATUS:      read_data = {6'd0, eng_row, 7'd0, eng_pass, bist_busy | bist_launch, fs_active, stat_active,
+                                     eng_busy | eng_launch};
       ADDR_IRQ_STATUS:  read_data = {29'd0, irq_status};
       ADDR_IRQ_ENABLE:  read_data = {29'd0, irq_enable_q};
       ADDR_ERR:         read_data = {24'd0, err_q};
@@ -286,13 +312,14 @@ module regs_file (
       ADDR_KV23:        read_data = {4'd0, kv_q[3], 4'd0, kv_q[2]};
       ADDR_KV4:         read_data = {20'd0, kv_q[4]};
       ADDR_CLIPPED:     read_data = {12'd0, clipped_q};
-      ADDR_BIST_STATUS: read_data = {18'd0, bist_fail_map, 1'b0, bist_pass, bist_done, bist_busy};
+      ADDR_BIST_STATUS: read_data = {18'd0, bist_fail_map & {10{~bist_launch}}, 1'b0,
+                                     bist_pass & ~bist_launch, bist_done & ~bist_launch, bist_busy | bist_launch};
       default:          read_data = '0;
     endcase
 
-    // failing addresses
+    // failing addresses, cleared by a launch
     for (int i = 0; i < 10; i++) begin
-      if (word_address == ADDR_BIST_ADDR0 + 10'(i)) begin
+      if (word_address == ADDR_BIST_ADDR0 + 10'(i) && !bist_launch) begin
         read_data = {23'd0, bist_fail_addr[9*i +: 9]};
       end
     end
