@@ -423,7 +423,8 @@ on AHB-Lite receives ERROR, and ``ahb_irq`` is low. A beat that was
 accepted before reset is dropped. Reset clears the registers to their
 reset values, stops the engine, both streaming units and BIST, and clears
 the BIST results. ``rst_n`` must be low for at least 4 cycles of ``clk``
-while ``clk`` runs.
+while ``clk`` runs, and for at least 4 cycles of ``tck`` while ``tck``
+runs, so that the TAP side is in reset before the ``clk`` side leaves it.
 
 A fabric reset alone also aborts a TAP command in flight. The TAP side of
 the crossing holds an ``rst_n`` pulse without ``tck`` and passes it to its
@@ -441,9 +442,9 @@ falls                            from the 3rd ``tck`` edge, or the 4th if
 rises                            up to the 3rd ``tck`` edge, or the 4th if
                                  ``rst_n`` rises within the recovery
                                  window of the 1st
-falls and rises between two      at the 3rd ``tck`` edge only, or the 3rd
-edges, or while ``tck`` is       and 4th if ``rst_n`` rises within the
-stopped                          recovery window of the 1st
+falls and rises while ``tck``    at the 3rd ``tck`` edge only, or the 3rd
+is stopped                       and 4th if ``rst_n`` rises within the
+                                 recovery window of the 1st
 ===============================  ==========================================
 
 At each of these edges a pending request is dropped and the command is
@@ -453,9 +454,13 @@ edge on. A scan that leaves Run-Test/Idle at the first edge after a pulse
 during which ``tck`` was stopped therefore still captures the request as
 pending, and the host's next poll reads it as aborted. A command taken at
 the first or second edge after ``rst_n`` falls is aborted with the rest.
-If ``rst_n`` has risen by then, the ``clk`` side may have taken the
-command's start after its own reset, and that BIST run goes on although
-the command is reported as aborted.
+While ``tck`` runs, the ``clk`` side is still in reset at those edges and
+never starts BIST for such a command. After a pulse during which ``tck``
+was stopped, the ``clk`` side has left reset before the first edge, so it
+may take the start of a command updated at the first or second edge, and
+that BIST run goes on although the command is reported as aborted. A host
+that stops ``tck`` only in Run-Test/Idle or Test-Logic-Reset needs at
+least four edges to reach Update-DR and never meets this case.
 
 5.2 Test reset
 --------------

@@ -495,7 +495,8 @@ in reset for a cycle or two.
 4.4 Minimum reset lengths
 -------------------------
 
-``rst_n`` must be low for 4 ``clk`` cycles. Every low sample that the
+``rst_n`` must be low for 4 ``clk`` cycles, and for 4 ``tck`` cycles
+while ``tck`` runs. Every low sample that the
 first synchronizer stage takes is one cycle of reset, three edges later,
 so 4 cycles give at least 3 cycles of reset, against the 1 that the
 synchronous clear of every control register needs. The
@@ -503,9 +504,11 @@ synchronous clear of every control register needs. The
 needs no ``tck`` during the pulse. It is in reset from the third ``tck``
 edge after ``rst_n`` falls up to the third edge after ``rst_n`` rises,
 each one edge later when ``rst_n`` changes within the setup or recovery
-window of the first ``tck`` edge, so a pulse between two ``tck`` edges acts
-at the third edge alone. ``trst_n`` must be low for 10 ns, since it acts
-without ``tck``.
+window of the first ``tck`` edge, so a pulse while ``tck`` is stopped acts
+at the third edge alone. With 4 ``tck`` cycles of ``rst_n`` the TAP side is
+in reset before the ``clk`` side leaves it, so the ``clk`` side never takes
+the start of a command that the TAP side then reports as aborted.
+``trst_n`` must be low for 10 ns, since it acts without ``tck``.
 
 5 Modes
 =======
