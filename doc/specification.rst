@@ -603,10 +603,26 @@ VDD and VSS bumps alternate in a checkerboard on a 50 um grid over the
 block. M1 and M2 carry the rails, M3 to M7 a mesh, and M8 and M9 the
 straps that land the bumps. Each macro's M4 supply pins join a macro grid
 on M5. The static drop limit is 3% per rail at 1.25 times the peak
-workload. Drop is linear in current, so the limit at the workload's own
-power is 3% / 1.25 = 2.4%. Power counts 4.5 mW for each active 256x128
-macro and 2.5 mW for the 256x64, all ten active at peak, so the macros
-alone draw 43 mW.
+workload. Drop is linear in current, so the limit at the peak
+workload's own power is 3% / 1.25 = 2.4%. Power counts 4.5 mW for each
+active 256x128 macro and 2.5 mW for the 256x64, all ten active at peak,
+so the macros alone draw 43 mW.
+
+The peak workload is the engine running its passes back to back while the
+statistics unit and the front solver each take one pixel a cycle. The
+testbench's ``workload`` run holds that state for most of its length. Over
+a 960 x 3 rear image the engine runs the 12 correcting passes of the
+``PASSES`` reset value and the blur pass, while one 3840 x 12 frame
+streams on each of ``dma_spix`` and ``dma_fpix``. The run prints the span
+in which all three units are busy as the figures ``peak_from_ns`` and
+``peak_to_ns``. It starts when the last of the three starts, which is the
+front solver, since its first pixel waits for a row of blur beats, and it
+ends when the first of them ends. The sign-off takes power, and the static
+drop from it, over that span alone, so that reset, configuration and the
+tails of the streams do not lower the average. Because the image is only
+three rows high, four of the seven rows of a correcting pass are flush
+rows, in which the filters and line stores run as in any row and only the
+record streams pause.
 
 9 Floorplan
 ===========

@@ -203,15 +203,17 @@ def main():
     os.makedirs(CASE_DIR, exist_ok=True)
 
     # full width, three frames in flight
+    # The engine runs the reset pass count, so that it stays busy through
+    # nearly all of both pixel frames, the span over which power is taken.
     rng = random.Random(1)
     width, height = 960, 3
     frame_a = scene(rng, width, height, white_blocks=8)
     frame_b = scene(rng, width, height)
     frame_c = scene(rng, width, height)
-    make_case("workload", width, height, passes=2,
+    make_case("workload", width, height, passes=model.DEFAULT_PASSES,
               stat_frames=[frame_a],
               engine_points=model.statistics(frame_b, width, height),
-              front_frames=[shown_frame(frame_c, width, height, 2)])
+              front_frames=[shown_frame(frame_c, width, height, model.DEFAULT_PASSES)])
 
     # end to end, pixels to panels
     rng = random.Random(2)

@@ -19,6 +19,17 @@ odb   = "$build/route/final.odb"
 gds   = "$build/route/final.gds"
 
 # ==================================================================
+# Power
+# ==================================================================
+
+# Power, and the static drop from it, are taken over the span of the
+# workload run in which the engine runs its passes while both pixel
+# streams flow. The run prints the span's ends as figures.
+[power]
+from_ns = "peak_from_ns"
+to_ns   = "peak_to_ns"
+
+# ==================================================================
 # Constant outputs
 # ==================================================================
 

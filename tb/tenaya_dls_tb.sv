@@ -10,7 +10,7 @@ module tenaya_dls_tb;
   // ================================================================
 
   localparam int PIX_MAX = 49152;
-  localparam int REC_MAX = 8192;
+  localparam int REC_MAX = 32768;
   localparam int ROW_MAX = 4096;
 
   localparam logic [11:0] ADDR_ID          = 12'h000;
@@ -281,10 +281,12 @@ module tenaya_dls_tb;
   logic [11:0] expected_rear  [REC_MAX];
 
   // Figures
-  longint rin_row_time  [ROW_MAX];
-  longint fpix_row_time [ROW_MAX];
-  longint front_latency_max;
-  longint irq_history [64];
+  longint  rin_row_time  [ROW_MAX];
+  longint  fpix_row_time [ROW_MAX];
+  longint  front_latency_max;
+  realtime peak_from_ns;
+  realtime peak_to_ns;
+  longint  irq_history [64];
 
   // ================================================================
   // Utility functions
@@ -324,6 +326,14 @@ module tenaya_dls_tb;
 
   function automatic longint later(input longint a, input longint b);
     return a > b ? a : b;
+  endfunction
+
+  function automatic real larger(input real a, input real b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic real smaller(input real a, input real b);
+    return a < b ? a : b;
   endfunction
 
   // ================================================================
@@ -815,6 +825,30 @@ module tenaya_dls_tb;
     rear_hold   <= int'(step[63:32]);
     pause = step[64];
     panel_rear_ready <= !pause;
+  end
+
+  // ================================================================
+  // Handshake times for the peak window
+  // ================================================================
+
+  realtime spix_ns [PIX_MAX];
+  realtime fpix_ns [PIX_MAX];
+  realtime rin_ns  [REC_MAX];
+  realtime rout_ns [REC_MAX];
+
+  always @(posedge clk) begin
+    if (dma_spix_valid && dma_spix_ready && spix_sent < PIX_MAX) begin
+      spix_ns[spix_sent] <= $realtime;
+    end
+    if (dma_fpix_valid && dma_fpix_ready && fpix_sent < PIX_MAX) begin
+      fpix_ns[fpix_sent] <= $realtime;
+    end
+    if (dma_rin_valid && dma_rin_ready && rin_sent < REC_MAX) begin
+      rin_ns[rin_sent] <= $realtime;
+    end
+    if (dma_rout_valid && dma_rout_ready && rout_got < REC_MAX) begin
+      rout_ns[rout_got] <= $realtime;
+    end
   end
 
   // ================================================================
@@ -1323,11 +1357,21 @@ module tenaya_dls_tb;
     end
   endtask
 
+  function automatic int within_peak(input realtime time_ns);
+    return int'(time_ns >= peak_from_ns && time_ns <= peak_to_ns);
+  endfunction
+
   task automatic test_workload();
     longint row_cycles;
     longint front_row_cycles;
     int     first;
     int     last;
+    int     engine_rows;
+    real    engine_cycles;
+    int     spix_within;
+    int     fpix_within;
+    int     rin_within;
+    int     rout_within;
 
     load_case("workload");
     start_case(1'b1, 32'h0);
@@ -1364,6 +1408,42 @@ module tenaya_dls_tb;
     end
     if (front_latency_max != FRONT_LATENCY) begin
       fail($sformatf("front latency %0d with the panels ready", front_latency_max));
+    end
+
+    // Peak window, from the last of the engine and the two pixel streams
+    // to start until the first of them ends. Power is taken over it.
+    peak_from_ns = larger(larger(spix_ns[0], fpix_ns[0]), rin_ns[0]);
+    peak_to_ns   = smaller(smaller(spix_ns[spix_total - 1], fpix_ns[fpix_total - 1]), rout_ns[rout_total - 1]);
+    spix_within  = 0;
+    fpix_within  = 0;
+    rin_within   = 0;
+    rout_within  = 0;
+    for (int i = 0; i < spix_total; i++) begin
+      spix_within += within_peak(spix_ns[i]);
+    end
+    for (int i = 0; i < fpix_total; i++) begin
+      fpix_within += within_peak(fpix_ns[i]);
+    end
+    for (int i = 0; i < rin_total; i++) begin
+      rin_within += within_peak(rin_ns[i]);
+    end
+    for (int i = 0; i < rout_total; i++) begin
+      rout_within += within_peak(rout_ns[i]);
+    end
+    engine_rows   = passes * (height + 4) + height + 5;
+    engine_cycles = (rout_ns[rout_total - 1] - rin_ns[0]) / period_ns + 1.0;
+
+    $display("FIGURE peak_from_ns %0.3f", peak_from_ns);
+    $display("FIGURE peak_to_ns %0.3f", peak_to_ns);
+    $display("workload: peak window %0.3f ns, %0.0f cycles", peak_to_ns - peak_from_ns,
+             (peak_to_ns - peak_from_ns) / period_ns + 1.0);
+    $display("workload: in the window spix %0d, fpix %0d, rin %0d, rout %0d handshakes", spix_within,
+             fpix_within, rin_within, rout_within);
+    $display("workload: engine ran %0d passes and the blur pass, %0d rows in %0.0f cycles (%0.1f a row)", passes,
+             engine_rows, engine_cycles, engine_cycles / engine_rows);
+    if (fpix_within * 10 < pixels_per_frame * 9) begin
+      fail($sformatf("peak window holds %0d of the front frame's %0d pixels, under 90%%", fpix_within,
+                     pixels_per_frame));
     end
   endtask
 
