@@ -35,7 +35,7 @@ to_ns   = "peak_to_ns"
 
 [[allow]]
 what   = "constant_output"
-names  = ["ahb_hrdata[14]", "ahb_hrdata[15]", "ahb_hrdata[31]",
+names  = ["ahb_hrdata[31]",
           "dma_tgt_data[0]", "dma_tgt_data[1]", "dma_tgt_data[2]",
           "dma_tgt_data[3]", "dma_tgt_data[28]", "dma_tgt_data[29]",
           "dma_tgt_data[30]", "dma_tgt_data[31]", "dma_tgt_data[32]",
@@ -47,4 +47,4 @@ names  = ["ahb_hrdata[14]", "ahb_hrdata[15]", "ahb_hrdata[31]",
           "dma_tgt_data[72]", "dma_tgt_data[73]", "dma_tgt_data[74]",
           "dma_tgt_data[75]", "dma_tgt_data[76]", "dma_tgt_data[77]",
           "dma_tgt_data[78]", "dma_tgt_data[79]"]
-reason = "no register field uses these read-data bits, and a target record carries a zero error field and an estimate whose low four bits are zero (interface specification, sections 2.2 and 3.2)"
+reason = "no register field uses read-data bit 31, and a target record carries a zero error field and an estimate whose low four bits are zero (interface specification, sections 2.2 and 3.2)"
