@@ -17,9 +17,12 @@ is one flat ASAP7 block, ``tenaya_dls``, on the 1.1 GHz fabric clock
 Ports, registers and the TAP are specified in the interface document; this
 document gives the function, the structure and the physical plan.
 
-This document describes releases 1.0 and 1.1. Release 1.1 adds only the
-``CLIPPED`` register (section 3.6), made as an ECO on the routed database
-of release 1.0.
+This document describes release 1.2, which the full flow builds from its
+RTL. Against release 1.0 it adds the ``CLIPPED`` register (section 3.6),
+shows a start to the read that follows its write (interface specification,
+section 3.5) and takes the fabric reset on the TAP side through one
+synchronizer (section 4.3). Release 1.1 added ``CLIPPED`` alone, as an ECO
+on the routed database of release 1.0 (section 10).
 
 1.1 Frame schedule
 ------------------
@@ -329,7 +332,7 @@ block, the SRAM wrappers and the synchronizers run on ``clk`` itself.
 3.6 Clipped-point count
 -----------------------
 
-Release 1.1 adds the ``CLIPPED`` register, the number of points whose
+The ``CLIPPED`` register holds the number of points whose
 residual was not zero in the last correcting pass (section 2.3). Each
 ``eng_correct`` lane registers a clip flag, ``clip_2``, in the stage that
 selects the residual and from the same two comparisons: ``T16 > B`` from
@@ -733,6 +736,13 @@ columns or rows of bumps on each arm: 11 VDD and 10 VSS bumps at S =
 
 10 ECO of release 1.1
 =====================
+
+Release 1.2 is built by the full flow from RTL that holds the change, so
+this ECO is not part of the build. Its patches in ``eco/``, its stages in
+``flow/eco.mk`` and ``flow/eco1_*``, and its configuration
+``signoff/tenaya_dls_eco1.toml`` stay in the tree and run at commit
+b096e66, where the RTL is still that of release 1.0. This section
+describes them as they run there.
 
 Release 1.1 is made on the routed database of release 1.0 (run C5), whose
 RTL, scripts and database stay as they are, so that ``make`` still builds
