@@ -200,7 +200,12 @@ module tenaya_dls_tb;
   logic [3:0] reset_history;
   realtime    last_clk_rise;
   realtime    last_tck_fall;
+  realtime    last_tck_rise;
   realtime    last_trst_change;
+  int         tck_rises;
+  int         rises_at_fall;
+  realtime    rst_fall_time;
+  logic       rst_fall_at_edge;
 
   // Case configuration
   string       cases_dir;
@@ -339,6 +344,22 @@ module tenaya_dls_tb;
 
   always @(negedge tck) begin
     last_tck_fall = $realtime;
+  end
+
+  // Rising tck edges, and the count when rst_n last fell. A fall in the
+  // same time step as an edge leaves its edge numbers open by one.
+  always @(posedge tck) begin
+    last_tck_rise = $realtime;
+    tck_rises     = tck_rises + 1;
+    if ($realtime == rst_fall_time) begin
+      rst_fall_at_edge = 1'b1;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    rises_at_fall    = tck_rises;
+    rst_fall_time    = $realtime;
+    rst_fall_at_edge = (last_tck_rise == $realtime);
   end
 
   // The block enters and leaves reset two or three edges after rst_n
@@ -1100,6 +1121,18 @@ module tenaya_dls_tb;
     repeat (cycles) @(posedge clk);
     #(period_ns * 0.25 * 1ns);
     rst_n = 1'b1;
+  endtask
+
+  // The minimum length of rst_n while tck runs, 4 tck cycles, in clk cycles
+  function automatic int reset_cycles_running();
+    return int'($ceil(8.0 * u_jtag.half_ns / period_ns));
+  endfunction
+
+  // rst_n changes while tck is low, a quarter clk period after a clk edge
+  task automatic set_rst_n(input logic value);
+    @(posedge clk);
+    #(period_ns * 0.25 * 1ns);
+    rst_n = value;
   endtask
 
   // Bench rules after the block has left reset
@@ -2542,9 +2575,13 @@ module tenaya_dls_tb;
     tap_result(result);
     check_tap_result(result, 3'b110, "TAP result after BIST across a test reset");
 
-    // resets in every cycle of a TAP command
-    test_reset_sweep_fabric();
+    // resets in every cycle of a TAP command, and the tck edges at
+    // which the TAP side is in reset
+    test_reset_sweep_fabric(result);
     test_reset_sweep_stopped();
+    test_reset_edges_fall();
+    test_reset_edges_rise();
+    test_reset_edges_stopped();
     test_reset_sweep_test();
     ahb_write(ADDR_IRQ_ENABLE, 32'h0);
     check_err(32'h0, "reset sweeps");
@@ -2601,13 +2638,41 @@ module tenaya_dls_tb;
     tap_instruction = IR_IDCODE;
   endtask
 
-  // After a reset hits a command, no request is left and nothing replays.
-  task automatic check_after_command_reset(input string what);
-    logic [3:0]  status;
-    logic [31:0] data;
+  // A BIST run to its end and a TAP status command, so that BIST_RESULT
+  // holds done and pass, which no reset value matches
+  task automatic tap_snapshot_passed(output logic [102:0] snapshot);
+    ahb_write(ADDR_IRQ_ENABLE, 32'h2);
+    ahb_write(ADDR_CTRL, CTRL_BIST_START);
+    bist_window = 1'b1;
+    wait_bist_done("BIST ahead of a reset case");
+    bist_window = 1'b0;
+    check_bist_pass("BIST ahead of a reset case");
+    tap_result(snapshot);
+    check_tap_result(snapshot, 3'b110, "TAP status ahead of a reset case");
+  endtask
+
+  // After a fabric reset hits a start, no request is left and nothing
+  // replays. An aborted command leaves BIST_RESULT as it was, and an
+  // acknowledged one shows the run that it started. The closing status
+  // command leaves an all-zero snapshot.
+  task automatic check_after_command_reset(input string what, input logic must_abort,
+                                           input logic [102:0] previous, output logic [3:0] status);
+    logic [3:0]   closing;
+    logic [31:0]  data;
+    logic [102:0] result;
     tap_poll(status);
     if (status[1] == status[2]) begin
       fail($sformatf("%s: BIST_CTRL %b, expected one of acknowledged and aborted", what, status));
+    end else if (must_abort && status !== 4'b0100) begin
+      fail($sformatf("%s: BIST_CTRL %b, expected aborted", what, status));
+    end else if (status !== 4'b0100 && status !== 4'b0010) begin
+      fail($sformatf("%s: BIST_CTRL %b, expected 0010 or 0100", what, status));
+    end
+    tap_read_result(result);
+    if (status[1]) begin
+      check_tap_result(result, 3'b001, $sformatf("%s: BIST_RESULT of the acknowledged start", what));
+    end else if (result !== previous) begin
+      fail($sformatf("%s: BIST_RESULT %h after an abort, expected %h", what, result, previous));
     end
     repeat (40) @(posedge clk);
     ahb_read(ADDR_STATUS, data);
@@ -2615,41 +2680,77 @@ module tenaya_dls_tb;
       fail($sformatf("%s: BIST running after the reset", what));
     end
     ahb_expect(ADDR_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, what);
-    tap_command(4'b0010, status);
+    tap_command(4'b0010, closing);
   endtask
 
-  // rst_n pulses k clk cycles after the update of a TAP start, over the
-  // whole four-phase handshake at 50 MHz tck
-  task automatic test_reset_sweep_fabric();
+  // rst_n of the minimum length while tck runs, falling k clk cycles
+  // after the seventh edge of the scan of a TAP start. That is two tck
+  // cycles ahead of its update, and k runs on to the end of the four-phase
+  // handshake. A start taken at the first or second edge after the fall
+  // is aborted.
+  task automatic test_reset_sweep_fabric(input logic [102:0] first_previous);
     logic [127:0] captured;
+    logic         unused;
+    logic         pulse_done;
+    int           update_rise;
+    int           update_edge;
+    logic [102:0] previous;
+    logic [3:0]   status;
+    string        what;
+    int           early;
+    int           aborted;
+    early    = 0;
+    aborted  = 0;
+    previous = first_previous;
     if (tap_instruction != IR_BIST_CTRL) begin
       tap_ir(IR_BIST_CTRL);
     end
-    for (int k = 0; k < 150; k++) begin
+    for (int k = 0; k < 194; k++) begin
+      pulse_done = 1'b0;
       fork
         begin
           u_jtag.scan_dr({124'h0, 4'b0001}, 4, captured);
           u_jtag.update_dr();
-          u_jtag.idle(9);
+          u_jtag.clock_bit(1'b0, 1'b0, unused);
+          update_rise = tck_rises;
+          while (!pulse_done) begin
+            u_jtag.idle(1);
+          end
+          u_jtag.idle(4);
         end
         begin
-          @(u_jtag.update_count);
+          repeat (7) @(posedge tck);
           repeat (k) @(posedge clk);
-          fabric_reset(4);
+          fabric_reset(reset_cycles_running());
           repeat (2) @(posedge clk);
           after_fabric_reset();
+          pulse_done = 1'b1;
         end
       join
-      check_after_command_reset($sformatf("rst_n %0d cycles after a TAP start", k));
+      update_edge = update_rise - rises_at_fall;
+      what = $sformatf("rst_n %0d cycles after the seventh edge of a TAP start, start at edge %0d after the fall",
+                       k, update_edge);
+      check_after_command_reset(what, (update_edge == 1 || update_edge == 2) && !rst_fall_at_edge, previous, status);
+      previous = '0;
+      early    = early + ((update_edge == 1 || update_edge == 2) ? 1 : 0);
+      aborted  = aborted + (status[2] ? 1 : 0);
     end
+    $display("resets: rst_n sweep, %0d starts at the first or second edge after the fall, %0d of 194 aborted",
+             early, aborted);
     ahb_write(ADDR_IRQ_ENABLE, 32'h2);
   endtask
 
   // rst_n pulses while tck is stopped with a request raised and not yet
-  // acknowledged on the TAP side. The first edge after the pulse drops it.
+  // acknowledged on the TAP side. The TAP side takes the reset at the
+  // third edge after the pulse, so a scan that leaves Run-Test/Idle at
+  // the first edge captures the request as pending, and one that leaves
+  // it at the second captures the abort.
   task automatic test_reset_sweep_stopped();
     logic [127:0] captured;
     logic [3:0]   status;
+    logic [3:0]   expected;
+    logic [102:0] previous;
+    logic [3:0]   outcome;
     int           offsets [6];
     offsets[0] = 0;
     offsets[1] = 1;
@@ -2657,27 +2758,210 @@ module tenaya_dls_tb;
     offsets[3] = 3;
     offsets[4] = 8;
     offsets[5] = 40;
-    if (tap_instruction != IR_BIST_CTRL) begin
-      tap_ir(IR_BIST_CTRL);
-    end
     for (int i = 0; i < 6; i++) begin
+      for (int capture_edge = 3; capture_edge <= 4; capture_edge++) begin
+        tap_snapshot_passed(previous);
+        tap_ir(IR_BIST_CTRL);
+        u_jtag.scan_dr({124'h0, 4'b0001}, 4, captured);
+        u_jtag.update_dr();
+        u_jtag.idle(1);
+        repeat (offsets[i]) @(posedge clk);
+        fabric_reset(4);
+        repeat (20) @(posedge clk);
+        after_fabric_reset();
+
+        // capture at the third or fourth edge after the pulse
+        if (capture_edge == 4) begin
+          u_jtag.idle(1);
+        end
+        u_jtag.scan_dr(128'h0, 4, captured);
+        u_jtag.update_dr();
+        u_jtag.idle(1);
+        status   = captured[3:0];
+        expected = capture_edge == 3 ? 4'b0001 : 4'b0100;
+        if (status !== expected) begin
+          fail($sformatf("tck stopped, rst_n %0d cycles after the update: capture at edge %0d gave BIST_CTRL %b, expected %b",
+                         offsets[i], capture_edge, status, expected));
+        end
+        check_after_command_reset($sformatf("rst_n with tck stopped, offset %0d, capture at edge %0d", offsets[i], capture_edge),
+                                  1'b1, previous, outcome);
+      end
+    end
+  endtask
+
+  // rst_n falls with tck running one or two edges ahead of the update of
+  // a start. The request raised at the update survives the second edge
+  // and is dropped at the third, so a capture at the third edge shows it
+  // pending and one at the fourth shows the abort.
+  task automatic test_reset_edges_fall();
+    logic [127:0] captured;
+    logic [3:0]   expected;
+    logic [102:0] previous;
+    logic [3:0]   outcome;
+    int           update_edge;
+    int           capture_edge;
+    for (int trial = 0; trial < 3; trial++) begin
+      update_edge  = trial < 2 ? 1 : 2;
+      capture_edge = trial == 0 ? 3 : 4;
+      tap_snapshot_passed(previous);
+      tap_ir(IR_BIST_CTRL);
       u_jtag.scan_dr({124'h0, 4'b0001}, 4, captured);
-      u_jtag.update_dr();
-      u_jtag.idle(1);
-      repeat (offsets[i]) @(posedge clk);
-      fabric_reset(4);
-      repeat (20) @(posedge clk);
+      if (update_edge == 1) begin
+        u_jtag.update_dr();
+      end
+      fork
+        begin
+          fabric_reset(reset_cycles_running());
+          repeat (2) @(posedge clk);
+          after_fabric_reset();
+        end
+        begin
+          @(negedge rst_n);
+          if (update_edge == 2) begin
+            u_jtag.update_dr();
+          end
+          if (capture_edge == 4 && update_edge == 1) begin
+            u_jtag.idle(1);
+          end
+          u_jtag.scan_dr(128'h0, 4, captured);
+          u_jtag.update_dr();
+          while (rst_n !== 1'b1) begin
+            u_jtag.idle(1);
+          end
+          u_jtag.idle(4);
+        end
+      join
+      expected = capture_edge == 3 ? 4'b0001 : 4'b0100;
+      if (captured[3:0] !== expected) begin
+        fail($sformatf("start at edge %0d after rst_n fell: capture at edge %0d gave BIST_CTRL %b, expected %b",
+                       update_edge, capture_edge, captured[3:0], expected));
+      end
+      check_after_command_reset($sformatf("start at edge %0d after rst_n fell, capture at edge %0d",
+                                          update_edge, capture_edge), 1'b1, previous, outcome);
+    end
+  endtask
+
+  // A start held in Pause-DR is updated at edge n after rst_n rises, with
+  // tck running through the pulse. The TAP side is in reset up to the
+  // third edge, where the start is aborted and sends no request, and
+  // takes it from the fourth.
+  task automatic test_reset_edges_rise();
+    logic [127:0] captured;
+    logic         unused;
+    logic [3:0]   status;
+    logic [31:0]  data;
+    logic [102:0] previous;
+    logic [102:0] result;
+    int           pause;
+    for (int n = 1; n <= 4; n++) begin
+      tap_snapshot_passed(previous);
+      tap_ir(IR_BIST_CTRL);
+      u_jtag.scan_dr({124'h0, 4'b0001}, 4, captured);
+      u_jtag.clock_bit(1'b0, 1'b0, unused);
+
+      // Pause-DR edges, then Exit2-DR, Update-DR and the update edge.
+      // rst_n falls ahead of edge 0 and rises ahead of edge 5.
+      pause = n + 2;
+      for (int i = 0; i < pause + 7; i++) begin
+        if (i == 0) begin
+          set_rst_n(1'b0);
+        end
+        if (i == 5) begin
+          set_rst_n(1'b1);
+        end
+        u_jtag.clock_bit(i >= pause && i < pause + 2, 1'b0, unused);
+      end
+      repeat (2) @(posedge clk);
       after_fabric_reset();
 
-      // straight into a capture
-      u_jtag.scan_dr(128'h0, 4, captured);
-      u_jtag.update_dr();
-      u_jtag.idle(1);
-      status = captured[3:0];
-      if (status[0] || !status[2]) begin
-        fail($sformatf("tck stopped, rst_n %0d cycles after the update: BIST_CTRL %b", offsets[i], status));
+      if (n <= 3) begin
+        check_after_command_reset($sformatf("start at edge %0d after rst_n rose", n), 1'b1, previous, status);
+      end else begin
+        ahb_read(ADDR_STATUS, data);
+        if (!data[3]) begin
+          fail($sformatf("start at edge %0d after rst_n rose: no BIST run", n));
+        end
+        bist_window = 1'b1;
+        tap_complete(4'b0001, status);
+        if (status !== 4'b0010) begin
+          fail($sformatf("start at edge %0d after rst_n rose: BIST_CTRL %b", n, status));
+        end
+        tap_read_result(result);
+        check_tap_result(result, 3'b001, $sformatf("start at edge %0d after rst_n rose", n));
+        wait_bist_done($sformatf("start at edge %0d after rst_n rose", n));
+        bist_window = 1'b0;
+        check_bist_pass($sformatf("start at edge %0d after rst_n rose", n));
       end
-      check_after_command_reset($sformatf("rst_n with tck stopped, offset %0d", offsets[i]));
+    end
+  endtask
+
+  // A start updated at edge n after an rst_n pulse while tck is stopped.
+  // The TAP side is in reset at the third edge alone. For the first and
+  // second edge the clk side, already out of reset, may start BIST, and
+  // that run goes on although the command is aborted.
+  task automatic test_reset_edges_stopped();
+    logic [127:0] captured;
+    logic         unused;
+    logic [3:0]   status;
+    logic [31:0]  data;
+    logic [102:0] previous;
+    logic [102:0] result;
+    logic         running;
+    for (int n = 1; n <= 4; n++) begin
+      tap_snapshot_passed(previous);
+      tap_ir(IR_BIST_CTRL);
+      u_jtag.scan_dr({124'h0, 4'b0001}, 4, captured);
+      u_jtag.clock_bit(1'b0, 1'b0, unused);
+
+      // one Pause-DR edge, Exit2-DR, Update-DR and the update edge, with
+      // the pulse ahead of edge 4 - n
+      for (int i = 0; i < 8; i++) begin
+        if (i == 4 - n) begin
+          fabric_reset(4);
+          repeat (20) @(posedge clk);
+          after_fabric_reset();
+        end
+        u_jtag.clock_bit(i >= 1 && i < 3, 1'b0, unused);
+      end
+      repeat (40) @(posedge clk);
+      ahb_read(ADDR_STATUS, data);
+      running = data[3];
+      bist_window = running;
+      if (n == 4) begin
+        tap_complete(4'b0001, status);
+        if (status !== 4'b0010) begin
+          fail($sformatf("start at edge 4 after a stopped-tck pulse: BIST_CTRL %b", status));
+        end
+        tap_read_result(result);
+        check_tap_result(result, 3'b001, "start at edge 4 after a stopped-tck pulse");
+        if (!running) begin
+          fail("start at edge 4 after a stopped-tck pulse: no BIST run");
+        end
+      end else begin
+        tap_poll(status);
+        if (status !== 4'b0100) begin
+          fail($sformatf("start at edge %0d after a stopped-tck pulse: BIST_CTRL %b, expected aborted", n, status));
+        end
+        tap_read_result(result);
+        if (result !== previous) begin
+          fail($sformatf("start at edge %0d after a stopped-tck pulse: BIST_RESULT %h, expected %h", n, result, previous));
+        end
+        if (running && n == 3) begin
+          fail("start at edge 3 after a stopped-tck pulse: BIST running");
+        end
+        if (running) begin
+          $display("resets: start at edge %0d after a stopped-tck pulse aborted, BIST run", n);
+        end else begin
+          $display("resets: start at edge %0d after a stopped-tck pulse aborted, no BIST run", n);
+        end
+      end
+      if (running) begin
+        wait_bist_done($sformatf("start at edge %0d after a stopped-tck pulse", n));
+        bist_window = 1'b0;
+        check_bist_pass($sformatf("start at edge %0d after a stopped-tck pulse", n));
+      end else begin
+        ahb_expect(ADDR_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf("start at edge %0d after a stopped-tck pulse", n));
+      end
     end
   endtask
 
@@ -2852,7 +3136,12 @@ module tenaya_dls_tb;
     reset_history     = 4'b0000;
     last_clk_rise     = 0.0;
     last_tck_fall     = 0.0;
+    last_tck_rise     = -1.0;
     last_trst_change  = 0.0;
+    tck_rises         = 0;
+    rises_at_fall     = 0;
+    rst_fall_time     = -1.0;
+    rst_fall_at_edge  = 1'b0;
     case_name         = "none";
     case_clipped      = 32'h0;
     clipped_held      = 32'h0;
@@ -2978,7 +3267,7 @@ module tenaya_dls_tb;
 
     case (test_name)
       "workload": watchdog_cycles = 400000;
-      "resets":   watchdog_cycles = 1500000;
+      "resets":   watchdog_cycles = 2000000;
       "stalls":   watchdog_cycles = 1200000;
       default:    watchdog_cycles = 600000;
     endcase

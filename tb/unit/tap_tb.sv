@@ -8,6 +8,10 @@ module tap_tb;
   localparam int CLK_HALF   = 455;
   localparam int TCK_HALF   = 10000;
 
+  // rst_n while tck runs: 4 of the longest tck cycles, in clk cycles
+  localparam int TCK_LONGEST = 2 * TCK_HALF + 4 * CLK_HALF;
+  localparam int RST_RUNNING = (4 * TCK_LONGEST + 2 * CLK_HALF - 1) / (2 * CLK_HALF);
+
   localparam logic [3:0] IR_IDCODE      = 4'h1;
   localparam logic [3:0] IR_BIST_CTRL   = 4'h8;
   localparam logic [3:0] IR_BIST_RESULT = 4'h9;
@@ -59,6 +63,7 @@ module tap_tb;
   int          run_cycles  = 2565;
   int          starts_seen = 0;
   int          accepted    = 0;
+  int          runs        = 0;
   logic [9:0]  next_map;
   logic [89:0] next_addr;
 
@@ -73,6 +78,7 @@ module tap_tb;
       bist_fail_addr <= '0;
       run_count      <= 0;
     end else if (bist_start && !bist_reject) begin
+      runs++;
       bist_busy      <= 1'b1;
       bist_done      <= 1'b0;
       bist_pass      <= 1'b0;
@@ -143,6 +149,120 @@ module tap_tb;
       $display("ERROR at %0t: %s", $time, message);
     end
   endtask
+
+  // ================================================================
+  // TAP side reset edges
+  // ================================================================
+
+  // Rising tck edges since rst_n last changed. An edge in the same time
+  // step as the change counts as the first one and puts the change inside
+  // the setup or recovery window, where the reset may act one edge later.
+  int tck_rise_time   = -1;
+  int rst_change_time = -1;
+  int edges_after     = 0;
+  int edges_low       = 0;
+  int edges_high      = 100;
+  bit in_window       = 0;
+
+  // Edge of the last command taken, counted from a fall of rst_n (0 when
+  // rst_n was high), and the BIST runs begun before it
+  int command_edge    = 0;
+  int runs_at_command = 0;
+
+  always @(rst_n) begin
+    rst_change_time = $time;
+    in_window       = (tck_rise_time == $time);
+    if (rst_n === 1'b1) begin
+      edges_low = edges_after;
+      check(edges_low == 0 || edges_low >= 4, $sformatf("rst_n pulse over %0d tck edges", edges_low));
+    end else begin
+      edges_high = edges_after;
+    end
+    edges_after = in_window ? 1 : 0;
+  end
+
+  // In reset at this edge by the table of the fabric reset: 0 no, 1 yes,
+  // 2 either. A pulse spans no tck edge or at least four.
+  function automatic int tap_reset_expected();
+    if (rst_n === 1'b0) begin
+      if (edges_high < 4 && edges_after < 4) begin
+        return 2;
+      end
+      if (edges_after == 3) begin
+        return in_window ? 2 : 1;
+      end
+      return edges_after > 3 ? 1 : 0;
+    end
+    if (edges_low >= 4 && edges_after <= 3) begin
+      return 1;
+    end
+    if (edges_low == 0 && edges_after == 3) begin
+      return 1;
+    end
+    if (edges_low > 0 && edges_low < 4 && edges_after <= 4) begin
+      return 2;
+    end
+    if (edges_after == 4) begin
+      return in_window ? 2 : 0;
+    end
+    return 0;
+  endfunction
+
+  always @(posedge tck) begin
+    int           edge_time;
+    int           expected;
+    bit           offered;
+    bit           taken;
+    logic         request_before;
+    logic [3:0]   status_before;
+    logic [102:0] result_before;
+    logic         trst_before;
+    tck_rise_time = $time;
+    if (rst_change_time == $time) begin
+      in_window = 1'b1;
+    end
+    edges_after++;
+    edge_time      = $time;
+    request_before = dut.u_command_tck.request;
+    status_before  = dut.u_command_tck.control_status;
+    result_before  = dut.u_command_tck.result;
+    trst_before    = trst_n;
+    taken          = dut.u_command_tck.command_valid && (|dut.u_command_tck.command) && !status_before[0];
+    offered        = request_before || taken;
+    if (taken) begin
+      command_edge    = (rst_n === 1'b0) ? edges_after : 0;
+      runs_at_command = runs;
+    end
+    #1;
+
+    // Skip edges that trst_n or a later change of rst_n overlaps.
+    if (trst_before === 1'b1 && trst_n === 1'b1 && rst_change_time <= edge_time) begin
+      expected = tap_reset_expected();
+      if (expected == 1) begin
+        check(dut.u_command_tck.request === 1'b0, "request high after a tck edge in reset");
+        if (offered) begin
+          check(dut.u_command_tck.control_status[2:1] == 2'b10 && dut.u_command_tck.result == result_before,
+                $sformatf("edge %0d after rst_n: command not recorded as aborted, status %b",
+                          edges_after, dut.u_command_tck.control_status));
+        end else begin
+          check(dut.u_command_tck.control_status[2:1] == status_before[2:1] && dut.u_command_tck.result == result_before,
+                $sformatf("edge %0d after rst_n: status %b or result changed with no request",
+                          edges_after, dut.u_command_tck.control_status));
+        end
+      end else if (expected == 0) begin
+        check(!(dut.u_command_tck.control_status[2] && !status_before[2]),
+              $sformatf("edge %0d after rst_n %0d: abort recorded out of reset", edges_after, rst_n));
+        if (request_before && !dut.u_command_tck.request) begin
+          check(dut.u_command_tck.control_status[1], $sformatf("edge %0d after rst_n %0d: request dropped out of reset",
+                                                              edges_after, rst_n));
+        end
+        if (taken) begin
+          check(dut.u_command_tck.request === 1'b1, $sformatf("edge %0d after rst_n %0d: command not taken out of reset",
+                                                             edges_after, rst_n));
+        end
+      end
+    end
+  end
 
   // ================================================================
   // Test access port driver
@@ -288,12 +408,47 @@ module tap_tb;
     wait_clk(2);
   endtask
 
+  // A short run that fails, then a status command, so that BIST_RESULT
+  // holds a snapshot that no reset value matches
+  task automatic load_snapshot(input int index, output logic [102:0] snapshot);
+    logic [3:0] status;
+    run_cycles = 40;
+    next_map   = 10'(37 * index + 1);
+    next_addr  = {10{1'b1, 8'(index + 1)}};
+    send_command(2'b01);
+    poll(status);
+    check(status == 4'b0010, $sformatf("start ahead of a reset case: status %b", status));
+    wait_model_idle();
+    command_and_check(2'b10, 1'b0, "status ahead of a reset case");
+    snapshot   = {bist_fail_addr, bist_fail_map, bist_pass, bist_done, bist_busy};
+    run_cycles = 2565;
+    next_map   = '0;
+    next_addr  = '0;
+  endtask
+
+  // from Run-Test/Idle to Pause-DR with a start shifted into BIST_CTRL
+  task automatic hold_start_in_pause();
+    bit tdo;
+    set_ir(IR_BIST_CTRL);
+    tms_sequence(3, 16'b001);
+    for (int i = 0; i < 4; i++) begin
+      tck_cycle(i == 3, i == 0, tdo);
+    end
+    tms_sequence(1, 16'h0);
+  endtask
+
+  // TMS from Pause-DR: pause edges in Pause-DR, then Exit2-DR, Update-DR
+  // and the update edge, then Run-Test/Idle
+  function automatic bit pause_update_tms(input int index, input int pause);
+    return index >= pause && index < pause + 2;
+  endfunction
+
   // ================================================================
   // Stimulus
   // ================================================================
 
   initial begin
-    #(500_000_000);
+    #(64'd2_000_000_000);
     $display("FAIL tap_tb: timeout");
     $finish;
   end
@@ -304,8 +459,13 @@ module tap_tb;
     logic [127:0] captured;
     logic [127:0] pattern;
     logic [102:0] result;
+    logic [102:0] snapshot;
     int           count;
-    int           delay;
+    int           released;
+    int           fall_at;
+    int           rise_at;
+    bit           pulse_done;
+    bit           tdo;
     if ($test$plusargs("bad_expectation")) begin
       bad_expectation = 1;
     end
@@ -391,48 +551,143 @@ module tap_tb;
     check(starts_seen == count + 1, $sformatf("%0d starts for two commands sent while pending", starts_seen - count));
     wait_model_idle();
 
-    // fabric reset while tck is stopped, at each clk cycle of a transfer
+    // fabric reset while tck is stopped, at each clk cycle of a transfer.
+    // The TAP side takes it at the third tck edge after the pulse, so a
+    // capture at that edge still shows the request pending.
     for (int phase = 0; phase < 14; phase++) begin
-      count = starts_seen;
-      send_command(2'b01);
-      check(dut.u_command_tck.request_q === 1'b1, "request not raised");
-      wait_clk(phase);
-      pulse_rst(4);
-      count = starts_seen;
-      wait (rst_sync_n === 1'b1);
-      wait_clk(40);
-      check(starts_seen == count, "start replayed after a fabric reset");
-      // the first tck edge drops the request
-      tms_sequence(1, 16'h0);
-      check(dut.u_command_tck.request_q === 1'b0, "request survived the first tck edge after rst_n");
-      read_control(status);
-      check(status == 4'b0100, $sformatf("phase %0d: status %b after a fabric reset, expected aborted", phase, status));
-      check(starts_seen == count, "start issued after the aborted request");
-      wait_model_idle();
-      command_and_check(2'b10, 1'b0, $sformatf("status after fabric reset phase %0d", phase));
+      for (int capture_edge = 3; capture_edge <= 4; capture_edge++) begin
+        load_snapshot(phase, snapshot);
+        send_command(2'b01);
+        check(dut.u_command_tck.request === 1'b1, "request not raised");
+        wait_clk(phase);
+        pulse_rst(4);
+        count = runs;
+        wait (rst_sync_n === 1'b1);
+        wait_clk(40);
+        check(runs == count, "start replayed after a fabric reset");
+        check(dut.u_command_tck.request === 1'b1, "request dropped without a tck edge");
+        if (capture_edge == 4) begin
+          tms_sequence(1, 16'h0);
+          check(dut.u_command_tck.request === 1'b1, "request dropped at the first tck edge after rst_n");
+        end
+        shift_dr(4, 128'd0, captured);
+        status = captured[3:0];
+        check(status == (capture_edge == 3 ? 4'b0001 : 4'b0100),
+              $sformatf("phase %0d: capture at edge %0d after rst_n gave %b", phase, capture_edge, status));
+        read_control(status);
+        check(status == 4'b0100, $sformatf("phase %0d: status %b after a fabric reset, expected aborted", phase, status));
+        read_result(result);
+        check(result == snapshot, $sformatf("phase %0d: BIST_RESULT %h after an abort, expected %h", phase, result, snapshot));
+        check(runs == count, "start issued after the aborted request");
+        wait_model_idle();
+        command_and_check(2'b10, 1'b0, $sformatf("status after fabric reset phase %0d", phase));
+      end
     end
 
-    // fabric reset with tck running, at random points of a command
-    for (int trial = 0; trial < 10; trial++) begin
-      count = starts_seen;
+    // fabric reset of the minimum length with tck running, falling at
+    // each clk cycle from two tck cycles before the update of a start to
+    // the end of its handshake
+    for (int offset = 0; offset < 180; offset++) begin
+      pulse_done = 1'b0;
       fork
         begin
           send_command(2'b01);
-          tms_sequence(8, 16'h0);
+          while (!pulse_done) begin
+            tms_sequence(1, 16'h0);
+          end
+          tms_sequence(4, 16'h0);
         end
         begin
-          delay = $urandom_range(0, 6 * 2 * TCK_HALF);
-          #(2 * TCK_HALF * 30 + delay);
-          pulse_rst(4);
-          count = starts_seen;
+          repeat (17) @(posedge tck);
+          wait_clk(offset);
+          pulse_rst(RST_RUNNING);
+          wait (rst_sync_n === 1'b1);
+          released   = runs;
+          pulse_done = 1'b1;
         end
       join
-      wait (rst_sync_n === 1'b1);
       read_control(status);
-      check(status[0] == 1'b0 && (status[1] ^ status[2]), $sformatf("status %b after a fabric reset in a running command", status));
-      check(starts_seen == count, "start replayed");
+      check(status[0] == 1'b0 && !status[3] && (status[1] ^ status[2]),
+            $sformatf("offset %0d: status %b after a fabric reset in a running command", offset, status));
+      if (command_edge == 1 || command_edge == 2) begin
+        check(status == 4'b0100 && runs == runs_at_command,
+              $sformatf("offset %0d: start taken at edge %0d after rst_n fell: status %b, %0d runs",
+                        offset, command_edge, status, runs - runs_at_command));
+      end
+      check(runs == released, $sformatf("offset %0d: start issued after the clk side left reset", offset));
       wait_model_idle();
       command_and_check(2'b10, 1'b0, "status after a fabric reset in a running command");
+    end
+
+    // start updated at the n-th tck edge after rst_n falls or rises, with
+    // tck running and rst_n six tck cycles long
+    for (int rising = 0; rising < 2; rising++) begin
+      for (int n = 1; n <= 5; n++) begin
+        load_snapshot(n, snapshot);
+        hold_start_in_pause();
+        count   = runs;
+        fall_at = rising ? 7 - n : 13 - n;
+        rise_at = fall_at + 6;
+        for (int i = 0; i < 25; i++) begin
+          if (i == fall_at) begin
+            rst_n = 1'b0;
+          end
+          if (i == rise_at) begin
+            rst_n = 1'b1;
+          end
+          tck_cycle(pause_update_tms(i, 10), 1'b0, tdo);
+        end
+        if (rising && n >= 4) begin
+          poll(status);
+          check(status == 4'b0010 && runs == count + 1,
+                $sformatf("start at edge %0d after rst_n rose: status %b, %0d runs", n, status, runs - count));
+          wait_model_idle();
+        end else begin
+          read_control(status);
+          check(status == 4'b0100 && runs == count,
+                $sformatf("start at edge %0d after rst_n %s: status %b, %0d runs", n, rising ? "rose" : "fell",
+                          status, runs - count));
+          read_result(result);
+          check(result == snapshot, $sformatf("BIST_RESULT %h after a start at an edge in reset", result));
+        end
+        command_and_check(2'b10, 1'b0, "status after a start near a fabric reset");
+      end
+    end
+
+    // start updated at the n-th tck edge after a pulse while tck is
+    // stopped. The clk side has left reset, so it may run BIST for the
+    // first and second edge, and the run goes on.
+    for (int n = 1; n <= 4; n++) begin
+      load_snapshot(n + 5, snapshot);
+      hold_start_in_pause();
+      count = runs;
+      for (int i = 0; i < 12; i++) begin
+        if (i == 4 - n) begin
+          pulse_rst(4);
+          wait (rst_sync_n === 1'b1);
+          wait_clk(20);
+          count = runs;
+        end
+        tck_cycle(pause_update_tms(i, 1), 1'b0, tdo);
+      end
+      if (n == 4) begin
+        poll(status);
+        check(status == 4'b0010 && runs == count + 1,
+              $sformatf("start at edge 4 after a stopped-tck pulse: status %b, %0d runs", status, runs - count));
+      end else begin
+        read_control(status);
+        check(status == 4'b0100, $sformatf("start at edge %0d after a stopped-tck pulse: status %b", n, status));
+        check(runs <= count + (n < 3 ? 1 : 0),
+              $sformatf("start at edge %0d after a stopped-tck pulse: %0d runs", n, runs - count));
+        if (runs > count) begin
+          check(bist_busy === 1'b1, $sformatf("run for edge %0d after a stopped-tck pulse stopped by the abort", n));
+        end
+        $display("start at edge %0d after a stopped-tck pulse: aborted, %0d runs", n, runs - count);
+        read_result(result);
+        check(result == snapshot, $sformatf("BIST_RESULT %h after an abort, expected %h", result, snapshot));
+      end
+      wait_model_idle();
+      command_and_check(2'b10, 1'b0, "status after a start near a stopped-tck pulse");
     end
 
     // test reset alone while tck is stopped, at each clk cycle of a transfer
