@@ -453,9 +453,12 @@ previous snapshot. The ``BIST_CTRL`` capture shows the abort from the next
 edge on. A scan that leaves Run-Test/Idle at the first edge after a pulse
 during which ``tck`` was stopped therefore still captures the request as
 pending, and the host's next poll reads it as aborted. A command taken at
-the first or second edge after ``rst_n`` falls is aborted with the rest.
-While ``tck`` runs, the ``clk`` side is still in reset at those edges and
-never starts BIST for such a command. After a pulse during which ``tck``
+the first or second edge after ``rst_n`` falls is aborted with the rest,
+and a command updated at an edge where the TAP side is in reset raises no
+request and is recorded as aborted. While ``tck`` runs, no BIST run starts
+for such a command, because the ``clk`` side enters reset before the
+request reaches it and leaves reset only after the TAP side has dropped
+the request. After a pulse during which ``tck``
 was stopped, the ``clk`` side has left reset before the first edge, so it
 may take the start of a command updated at the first or second edge, and
 that BIST run goes on although the command is reported as aborted. A host
@@ -522,8 +525,9 @@ waits before it reads. The TAP side loads the snapshot into the
 ``BIST_RESULT`` register when it sees the acknowledge and then drops the
 request. Bit 0 of the ``BIST_CTRL`` capture stays set until the
 acknowledge has fallen again, and a command sent while it is set is
-ignored. Bit 3 changes only on start commands and on ``trst_n``, which
-clears it. A host polls ``BIST_CTRL`` until bit 0 is clear. Bit 1 is then
+ignored. Bit 3 changes only on start commands that the ``clk`` side
+answers and on ``trst_n``, which clears it. An aborted start leaves it
+unchanged. A host polls ``BIST_CTRL`` until bit 0 is clear. Bit 1 is then
 set for an acknowledged command, and bit 2 for a command that a fabric
 reset aborted, which is sent again. After an acknowledge the host reads
 ``BIST_RESULT``, which reads 0 before the first command after ``trst_n``.

@@ -509,8 +509,10 @@ edge after ``rst_n`` falls up to the third edge after ``rst_n`` rises,
 each one edge later when ``rst_n`` changes within the setup or recovery
 window of the first ``tck`` edge, so a pulse while ``tck`` is stopped acts
 at the third edge alone. With 4 ``tck`` cycles of ``rst_n`` the TAP side is
-in reset before the ``clk`` side leaves it, so the ``clk`` side never takes
-the start of a command that the TAP side then reports as aborted.
+in reset before the ``clk`` side leaves it, so no BIST run starts after the
+``clk`` side leaves reset for a command that the TAP side reports as
+aborted. A run that the ``clk`` side started just before its reset is
+stopped by that reset.
 ``trst_n`` must be low for 10 ns, since it acts without ``tck``.
 
 5 Modes

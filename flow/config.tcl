@@ -385,6 +385,10 @@ set eco_cap_margin   10
 set eco_setup_margin 5
 set eco_hold_margin  2
 
+# Hold swaps take only a cell whose output has this much setup slack at SS
+set eco_hold_swap_setup  30
+set eco_hold_swap_rounds 3
+
 # A detailed route of the touched nets alone is stopped above this many
 # markers, three times the peak of a full route of the block (16,100 in
 # run C3), and every wire is then routed again on its guides

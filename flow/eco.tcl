@@ -81,10 +81,74 @@ set cap_count  [sta::max_capacitance_violation_count]
 puts [format "eco: before repair setup %.1f ps at SS, hold %.1f ps at FF, %d slew and %d capacitance misses" \
   $setup_wns $hold_wns $slew_count $cap_count]
 
-# Nothing to repair: the routed database goes on unchanged
+# ==================================================================
+# Hold by threshold swaps
+# ==================================================================
+
+# Hold under the margin on a path with setup to spare takes the next
+# slower flavour of one cell on the path. Footprint and pins are the
+# same, so no wire changes and the route stays as it is.
+proc output_setup_slack {pin} {
+  set paths [find_timing_paths -path_delay max -corner slow -through $pin -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e6
+  }
+  return [expr {1e12 * [[lindex $paths 0] slack]}]
+}
+
+set slower_flavour [dict create SL L L R]
+set hold_swaps {}
+if {$setup_wns >= 0 && $slew_count == 0 && $cap_count == 0} {
+  for {set round 0} {$round < $eco_hold_swap_rounds && $hold_wns < $eco_hold_margin} {incr round} {
+    set swapped 0
+    set paths [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin \
+      -group_path_count 200 -endpoint_path_count 1]
+    foreach path_end $paths {
+      set best {}
+      set best_setup $eco_hold_swap_setup
+      foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        if {![regexp {^(.*)/[^/]+$} [get_full_name $pin] - inst_name]} continue
+        if {[regexp {^clk} $inst_name]} continue
+        set cell [get_cells $inst_name]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.+)_ASAP7_75t_(SL|L)$} $master - base flavour]} continue
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $base]} continue
+        set target ${base}_ASAP7_75t_[dict get $slower_flavour $flavour]
+        if {[get_lib_cells -quiet */$target] eq ""} continue
+        set setup [output_setup_slack $pin]
+        if {$setup > $best_setup} {
+          set best [list $cell $inst_name $master $target]
+          set best_setup $setup
+        }
+      }
+      if {$best eq {}} continue
+      lassign $best cell inst_name master target
+      replace_cell $cell $target
+      lappend hold_swaps "$inst_name $master -> $target"
+      incr swapped
+    }
+    set setup_wns [expr {1e12 * [sta::worst_slack_scene $slow max]}]
+    set hold_wns  [expr {1e12 * [sta::worst_slack_scene $fast min]}]
+    puts [format "eco: hold swap round %d, %d cells, setup %.1f ps at SS, hold %.1f ps at FF" \
+      [expr {$round + 1}] $swapped $setup_wns $hold_wns]
+    if {$swapped == 0} break
+  }
+}
+
+set stream [open $route_dir/eco_swaps.txt w]
+puts -nonewline $stream [join [lmap swap $hold_swaps {string cat $swap "\n"}] ""]
+close $stream
+
+# Nothing to route: the routed database goes on with its swaps only
 if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_count == 0 && $cap_count == 0} {
-  file copy -force $route_dir/route.odb $route_dir/eco.odb
-  puts "eco: nothing to repair, route.odb copied unchanged"
+  if {[llength $hold_swaps] == 0} {
+    file copy -force $route_dir/route.odb $route_dir/eco.odb
+    puts "eco: nothing to repair, route.odb copied unchanged"
+  } else {
+    write_db $route_dir/eco.odb
+    puts "eco: [llength $hold_swaps] cells swapped to a slower flavour for hold, no wire changed"
+  }
   puts "eco: runtime [expr {[clock seconds] - $start_time}] s"
   exit
 }
