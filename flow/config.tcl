@@ -389,6 +389,12 @@ set eco_hold_margin  2
 set eco_hold_swap_setup  30
 set eco_hold_swap_rounds 3
 
+# Port registers may lie 45.45 ps from the mean clock arrival at sign-off
+# (5% of the period). The flow's late arrival carries the 5% derate, so
+# the target keeps about 4 ps in hand.
+set eco_port_skew_target 43
+set eco_port_skew_levels 2
+
 # A detailed route of the touched nets alone is stopped above this many
 # markers, three times the peak of a full route of the block (16,100 in
 # run C3), and every wire is then routed again on its guides

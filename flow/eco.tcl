@@ -7,6 +7,7 @@ source flow/config.tcl
 set_thread_count $thread_count
 set start_time [clock seconds]
 
+file delete $route_dir/eco_swaps.txt
 read_db $route_dir/route.odb
 
 set block [ord::get_db_block]
@@ -82,6 +83,102 @@ puts [format "eco: before repair setup %.1f ps at SS, hold %.1f ps at FF, %d sle
   $setup_wns $hold_wns $slew_count $cap_count]
 
 # ==================================================================
+# Port register skew by leaf swaps
+# ==================================================================
+
+# A port register whose clock arrives too late against the mean of every
+# register takes the SLVT flavour of its leaf buffer, and of the next
+# buffer up in a later round. The footprint stays, so no wire changes.
+proc late_clock_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return {}
+  }
+  return [expr {1e12 * [$path arrival]}]
+}
+
+proc register_clock_arrivals {} {
+  # The arrival query alone reads stale arrivals after replace_cell: a
+  # worst slack brings every arrival up to date first.
+  sta::worst_slack_scene [sta::find_scene slow] max
+  set arrivals [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_property [$pin instance] ref_name]
+    if {![regexp {^(DFF|SDF)} $cell]} continue
+    set name [get_full_name [$pin instance]]
+    if {[string match u_tap.* $name] && ![string match u_tap.u_command_clk.* $name]} continue
+    set arrival [late_clock_arrival $pin]
+    if {$arrival ne {}} {
+      dict set arrivals $name $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc port_registers {inputs outputs} {
+  set instances [dict create]
+  set pins [concat \
+    [get_fanout -from $inputs -endpoints_only -flat -trace_arcs enabled] \
+    [get_fanin -to $outputs -startpoints_only -flat -trace_arcs enabled]]
+  foreach pin $pins {
+    if {![$pin is_top_level_port]} {
+      dict set instances [get_full_name [$pin instance]] 1
+    }
+  }
+  return [dict keys $instances]
+}
+
+proc port_skew {arrivals ports} {
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set late {}
+  set skew 0.0
+  foreach name $ports {
+    if {![dict exists $arrivals $name]} continue
+    set offset [expr {[dict get $arrivals $name] - $mean}]
+    set skew [expr {max($skew, abs($offset))}]
+    if {$offset > $::eco_port_skew_target} {
+      lappend late $name
+    }
+  }
+  return [list $skew $late]
+}
+
+set port_names [port_registers \
+  [concat $::dma_inputs $::panel_inputs $::ahb_inputs [get_ports scan_in*]] \
+  [concat $::dma_outputs $::panel_outputs $::ahb_outputs $::scan_outputs]]
+lassign [port_skew [register_clock_arrivals] $port_names] skew late
+puts [format "eco: %d port registers on clk, skew %.1f ps at SS, %d later than %.1f ps" \
+  [llength $port_names] $skew [llength $late] $eco_port_skew_target]
+
+set skew_swaps {}
+for {set level 0} {$level < $eco_port_skew_levels && [llength $late]} {incr level} {
+  set drivers [dict create]
+  foreach name $late {
+    set pin [get_pins $name/CLK]
+    for {set step 0} {$step <= $level} {incr step} {
+      set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      if {$driver eq ""} break
+      set pin [get_pins [get_full_name [$driver instance]]/A]
+    }
+    if {$driver ne ""} {
+      dict set drivers [get_full_name [$driver instance]] 1
+    }
+  }
+  foreach inst_name [dict keys $drivers] {
+    set cell [get_cells $inst_name]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF.+)_ASAP7_75t_(L|R)$} $master - base flavour]} continue
+    replace_cell $cell ${base}_ASAP7_75t_SL
+    lappend skew_swaps "$inst_name $master -> ${base}_ASAP7_75t_SL"
+  }
+  lassign [port_skew [register_clock_arrivals] $port_names] skew late
+  puts [format "eco: port skew swaps at level %d, %d buffers, skew %.1f ps at SS, %d later than %.1f ps" \
+    [expr {$level + 1}] [dict size $drivers] $skew [llength $late] $eco_port_skew_target]
+}
+set setup_wns [expr {1e12 * [sta::worst_slack_scene $slow max]}]
+set hold_wns  [expr {1e12 * [sta::worst_slack_scene $fast min]}]
+
+# ==================================================================
 # Hold by threshold swaps
 # ==================================================================
 
@@ -97,7 +194,7 @@ proc output_setup_slack {pin} {
 }
 
 set slower_flavour [dict create SL L L R]
-set hold_swaps {}
+set hold_swaps $skew_swaps
 if {$setup_wns >= 0 && $slew_count == 0 && $cap_count == 0} {
   for {set round 0} {$round < $eco_hold_swap_rounds && $hold_wns < $eco_hold_margin} {incr round} {
     set swapped 0
@@ -136,18 +233,19 @@ if {$setup_wns >= 0 && $slew_count == 0 && $cap_count == 0} {
   }
 }
 
-set stream [open $route_dir/eco_swaps.txt w]
-puts -nonewline $stream [join [lmap swap $hold_swaps {string cat $swap "\n"}] ""]
-close $stream
-
-# Nothing to route: the routed database goes on with its swaps only
+# Nothing to route: the routed database goes on with its swaps only.
+# Extraction has reordered this session's wires, and the reordered
+# wires leave segments of a few nm in the DEF, so flow/eco_swap.tcl
+# makes the swaps on route.odb as it was.
 if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_count == 0 && $cap_count == 0} {
   if {[llength $hold_swaps] == 0} {
     file copy -force $route_dir/route.odb $route_dir/eco.odb
     puts "eco: nothing to repair, route.odb copied unchanged"
   } else {
-    write_db $route_dir/eco.odb
-    puts "eco: [llength $hold_swaps] cells swapped to a slower flavour for hold, no wire changed"
+    set stream [open $route_dir/eco_swaps.txt w]
+    puts -nonewline $stream [join [lmap swap $hold_swaps {string cat $swap "\n"}] ""]
+    close $stream
+    puts "eco: [llength $hold_swaps] cells to swap to another flavour for port skew and hold, no wire changes"
   }
   puts "eco: runtime [expr {[clock seconds] - $start_time}] s"
   exit

@@ -69,16 +69,22 @@ $(ROUTE_DIR)/grt.odb: $(ROUTE_DIR)/cts.odb $(ROUTE_SDC) flow/grt.tcl \
 $(ROUTE_DIR)/route.odb: $(ROUTE_DIR)/grt.odb flow/drt.tcl $(ROUTE_DIR)/settings/route.tcl
 	$(call route_stage,drt,$@)
 
-# The repair leaves eco.odb behind alone when there is nothing to repair.
-# Otherwise flow/eco_route.sh routes the touched nets, then those and the
-# nets of pins without access, then every wire on its guides.
+# The repair leaves eco.odb behind alone when there is nothing to repair,
+# and a list of threshold swaps when swaps alone mend hold and port skew,
+# which flow/eco_swap.tcl makes on route.odb. Otherwise flow/eco_route.sh
+# routes the touched nets, then those and the nets of pins without
+# access, then every wire on its guides.
 ECO_MARKER_LIMIT = $$(awk '$$2 == "eco_marker_limit" { print $$3 }' $(ROUTE_DIR)/settings/eco.tcl)
 
-$(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/route.odb $(ROUTE_SDC) flow/eco.tcl flow/eco_route.tcl \
+$(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/route.odb $(ROUTE_SDC) flow/eco.tcl flow/eco_swap.tcl flow/eco_route.tcl \
                       flow/eco_route.sh $(ROUTE_DIR)/settings/eco.tcl
 	@rm -f $@ $(ROUTE_DIR)/eco_repaired.odb $(ROUTE_DIR)/eco_failed.odb $(ROUTE_DIR)/eco_route*.log
 	$(OPENROAD_RUN) flow/eco.tcl > $(ROUTE_DIR)/eco.log 2>&1 || (tail -20 $(ROUTE_DIR)/eco.log; exit 1)
 	@grep -E "^eco: " $(ROUTE_DIR)/eco.log
+	@if [ ! -f $@ ] && [ -f $(ROUTE_DIR)/eco_swaps.txt ]; then \
+	  $(OPENROAD_RUN) flow/eco_swap.tcl > $(ROUTE_DIR)/eco_swap.log 2>&1 || (tail -20 $(ROUTE_DIR)/eco_swap.log; exit 1); \
+	  grep -E "^eco_swap: " $(ROUTE_DIR)/eco_swap.log; \
+	fi
 	@if [ ! -f $@ ]; then sh flow/eco_route.sh $(ROUTE_DIR) $(ECO_MARKER_LIMIT); fi
 
 $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/eco.odb $(ROUTE_SDC) flow/finish.tcl \
