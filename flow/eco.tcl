@@ -234,9 +234,9 @@ if {$setup_wns >= 0 && $slew_count == 0 && $cap_count == 0} {
 }
 
 # Nothing to route: the routed database goes on with its swaps only.
-# Extraction has reordered this session's wires, and the reordered
-# wires leave segments of a few nm in the DEF, so flow/eco_swap.tcl
-# makes the swaps on route.odb as it was.
+# A database written from this session, after extraction, has its wires
+# encoded anew with segments of a few nm, which KLayout joins with a
+# warning, so flow/eco_swap.tcl makes the swaps on route.odb as it was.
 if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_count == 0 && $cap_count == 0} {
   if {[llength $hold_swaps] == 0} {
     file copy -force $route_dir/route.odb $route_dir/eco.odb
