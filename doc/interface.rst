@@ -312,7 +312,10 @@ it returns ``STATUS`` [3] = 1, ``BIST_STATUS`` = 0x00000001 (busy, with
 done, pass and the fail map clear) and 0 in every ``BIST_ADDRi``. A start
 that is refused or ignored changes none of these. A start whose write
 completes at the edge E where a run of the same unit ends is accepted, so
-``STATUS`` [0] or [3] then reads 1 at E and later.
+``STATUS`` [0] or [3] then reads 1 at E and later. ``STATUS`` [8:4] and
+[25:16] take the new run's values two edges after the write completes, so
+the reads taken at the completion edge and one edge later return
+``STATUS`` [0] = 1 with the pass of the previous run.
 
 4 Operation
 ===========

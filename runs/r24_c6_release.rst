@@ -98,14 +98,93 @@ miss at ``scan_in[3]``, so no hold swap was needed.
 5 Sign-off run S-C6
 ===================
 
-RESULTS_S_C6
+``signoff run signoff/tenaya_dls.toml -j 8 --record`` on C6's final
+database with the swaps, at commit 0bf7947 with the benches and the
+power window of this release, passed 27 groups and failed rtl alone:
+
+.. code-block:: text
+
+    PASS  slack        90 of 90 items passed, 694 s
+    PASS  power        4 of 4 items passed, 1382 s
+    PASS  clocks       32 of 32 items passed, 1660 s
+    PASS  ir           2 of 2 items passed, 1700 s
+    PASS  mutants      2 of 2 items passed, 2122 s
+    PASS  drc          3 of 3 items passed, 2169 s
+    FAIL  rtl          3 of 6 items passed, 2287 s
+            fail outputs: 2 of 257 outputs differ from the RTL: ahb_hrdata[28], ahb_hrdata[29]
+            fail registers: 3204 of 11361 registers' next states differ from the RTL: ...
+    SIGNOFF FAIL tenaya_dls (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The main figures against S-C5 are below.
+
+=====================================  ===============  ===============
+Figure                                 S-C5             S-C6
+=====================================  ===============  ===============
+Setup WNS at SS (func, bist)           +19.2 ps         +5.4 ps
+Hold WNS at FF, TT, SS                 +7.0, +15.6,     +3.7, +16.9,
+                                       +28.0 ps         +19.7 ps
+Port registers from the mean arrival   44.4 ps          38.0 ps
+Clock-pin slew at TT                   43.6 ps          42.1 ps
+Power at TT                            97.1 mW, whole   120.7 mW, peak
+                                       workload run     window
+Static drop, VDD and VSS               1.47%, 1.64%     1.70%, 1.75%
+Coverage, lines and branches           99.8%, 97.8%     99.9%, 98.5%
+Mutants, all and control logic         93.3%, 95.0%     93.3%, 95.0%
+Placed cells                           92,620           92,832
+=====================================  ===============  ===============
+
+Power is taken over the workload's peak window (1,808 to 41,249 ns of
+the run, 39,441 ns), in which the engine runs its passes back to back
+while both pixel streams flow. The macros draw 74.1 mW of the 120.7 mW.
+At 1.25 times that power the worst rail drops 2.19%, under the 3% of the
+requirements.
+
+The rtl report is the one that the release run R-C5b gave on C5, whose
+inputs S-C5 had passed with the same command
+(``runs/r22_eco1_clipped.rst``, section 5): the proof reads about 3,100
+registers as unmatched, among them ``u_bist.done_q``, which has that name
+in the RTL and in the final netlist. It gave the same figures in S-C6a,
+in S-C6 and in run T-C6, the rtl check run by itself at patience 8
+beside S-C6 (510 s), so it does not come from a time-out. It stands in
+``signoff/pending`` as a fault of the command, and equiv (the final
+netlist proved equal to the synthesized one), gatesim (the bench on both
+netlists) and the project's scan and BIST simulations on the final
+netlist stand in. S-C6r, the same run with that row listed, is given in
+section 8.
 
 6 Checks and views
 ==================
 
-CHECKS_C6
+The project's own checks on C6:
+
+.. code-block:: text
+
+    four_state: 200 cycles, no control output unknown after reset
+    scan_shift: 16 of 16 chains pass, lengths 704..705, delays 704..706 cycles, 906 shift cycles
+    bist_sim: 82 of 82 runs pass, cycles 2567 (AHB start), 2569 (TAP start)
+    check_floorplan: all checks pass in build/pnr/place.odb
+    check_vt: 85690 instances, LVT 84617, RVT 830, SLVT 243 (0.28%, limit 32%)
+    reset_fanout: pass
+
+``make views`` on C6 (run V-C6) took 14 min on four threads. Its
+read-back of the stand-alone constraints gives the sign-off slack in
+every mode (func SS setup 5.379 ps, FF hold 3.740 ps), and the timing
+models are bounded:
+
+.. code-block:: text
+
+    readback: SS models against flat, 2068 figures, furthest in the parent's favour 0.002 ps (tap_tms rise setup)
+    readback: TT models against flat, 2068 figures, furthest in the parent's favour 0.002 ps (tap_tms rise setup)
+    readback: FF models against flat, 2068 figures, furthest in the parent's favour 0.001 ps (ahb_hsize[2] fall setup)
 
 7 Open
 ======
 
-OPEN_C6
+- rtl stays open as a fault of the command (section 5), so no
+  ``--release`` run was made.
+- The layout was built at commit 223b547. The threshold swaps and the
+  finish stage were then run on its routed database with the flow of the
+  release commit, so no single clean ``make signoff`` of the release
+  commit has been run.
+- Setup at SS has +5.4 ps and hold at FF +3.7 ps.
+- The metastability of the new synchronizer stages is not simulated.

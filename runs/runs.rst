@@ -536,3 +536,73 @@ and end caps.
      - 0
      - n/a
      - ``r23_eco1_held_route.rst``
+   * - C6t
+     - global route, from the RTL with ``CLIPPED`` alone; stopped in detailed route
+     - 92,770
+     - +2.5 (global route)
+     - 0
+     - +19.7 (FF, global route)
+     - 0
+     - n/a
+     - 11,383
+     - ``r24_c6_release.rst``
+   * - C6
+     - final database, release 1.2 RTL, threshold swaps in the ECO stage
+     - 92,832
+     - +5.4 (extracted)
+     - 0
+     - +3.7 (FF, extracted)
+     - 0
+     - 0
+     - 11,405
+     - ``r24_c6_release.rst``
+   * - S-C6a
+     - sign-off of C6 before the swaps, layout and timing groups: hold -0.3 ps, port skew 47.5 ps, rtl (tool)
+     - 92,832
+     - +5.4 (sign-off, SS)
+     - 0
+     - -0.3 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r24_c6_release.rst``
+   * - S-C6
+     - sign-off of C6 with ``--record``: 27 groups pass, rtl fails (tool)
+     - 92,832
+     - +5.4 (sign-off, SS)
+     - 0
+     - +3.7 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r24_c6_release.rst``
+   * - T-C6
+     - rtl alone on C6 at patience 8: the same report
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r24_c6_release.rst``
+   * - V-C6
+     - views of C6: models within 0.002 ps of flat timing
+     - n/a
+     - +5.4 (flat, SS)
+     - 0
+     - +3.7 (flat, FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``r24_c6_release.rst``
+   * - S-C6r
+     - sign-off of C6 again with ``--record`` and the rtl row pending
+     - 92,832
+     - +5.4 (sign-off, SS)
+     - 0
+     - +3.7 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r24_c6_release.rst``

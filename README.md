@@ -45,7 +45,30 @@ figures of release 1.0 (run C5, its sign-off run S-C5) and of release
 1.2 (run C6, its sign-off run S-C6, whose figures are in
 `runs/signoff.csv`).
 
-@TARGETS@
+| Target | Limit | 1.0 | 1.2 |
+|---|---|---|---|
+| Setup at SS, every mode | met | WNS +19.2 ps (func, bist), +632 ps (shift, capture), S-C5 | WNS +5.4 ps (func, bist), +616 ps (shift, capture), S-C6 |
+| Hold at SS, TT and FF, every mode | met | WNS +7.0 ps (FF), +15.6 ps (TT), +28.0 ps (SS), S-C5 | WNS +3.7 ps (FF), +16.9 ps (TT), +19.7 ps (SS), S-C6 |
+| Clock-pin slew at TT | at most 60 ps | 43.6 ps, S-C5 | 42.1 ps, S-C6 |
+| Port registers from the mean clock arrival | 45.5 ps | 44.4 ps, S-C5 | 38.0 ps, S-C6 |
+| Slew at SS (Liberty limit) | at most 320 ps | 0 pins over, worst 291 ps, S-C5 | 0 pins over, S-C6 |
+| Port nets over 100 um | none (specification 7) | 0 of 1,064, C5 | 0 of 1,066, C6 |
+| Static IR drop at the peak workload | 2.4% per rail | 1.64% (VSS), 1.47% (VDD), S-C5, over the whole workload run (97.1 mW) | 1.75% (VSS), 1.70% (VDD), S-C6, over the peak window (120.7 mW) |
+| DRC, LVS, router | clean | clean, S-C5 | clean, S-C6 |
+| Equivalence, final netlist to synthesis | proved | every register and output, S-C5 | every register and output, S-C6 |
+| Equivalence, final netlist to RTL | proved | 257 of 257 outputs, 11,374 of 11,548 registers proved, the rest by 20,000 random cycles, S-C5 | **open**: the command reports 3,204 registers and 2 outputs as differing, listed as a fault of the command (`signoff/pending`) |
+| Rear row at W = 960 (`row_cycles`) | at most 485 cycles | 482 | 482, S-C6 |
+| Front row at 3840 (`front_row_cycles`) | at most 3,878 cycles | 3,843 | 3,843, S-C6 |
+| Front latency (`front_latency`) | at most 13 cycles | 6 | 6, S-C6 |
+| BIST run (`bist_cycles`) | at most 2,999 cycles | 2,567 | 2,567, S-C6 |
+| BIST on the final netlist, each macro corrupted | reported at the right address | 82 of 82 runs, C5 | 82 of 82 runs, C6 |
+| Scan shift on the final netlist | every chain flushes | 16 of 16 chains, C5 | 16 of 16 chains, C6 |
+| Utilization of the L | 52% at placement | 52.40% placed, C5 | 52.51% placed, C6 |
+| SLVT share | at most 32% | 0.34% placed, C5 | 0.28% placed, C6 |
+| Scan chains | 16, lengths within one flop | 16 chains of 701 to 702, C5 | 16 chains of 704 to 705, C6 |
+| Coverage of lines and branches | 90% | 99.8% and 97.8%, S-C5 | 99.9% and 98.5%, S-C6 |
+| Mutants caught | locked bars | 93.3% of all, 95.0% in control logic, S-C5 | 93.3% of all, 95.0% in control logic, S-C6 |
+| Instances | about 48,000 (estimate) | 92,620 cells and 5,436 taps routed, C5 | 92,832 cells and 5,436 taps routed, C6 |
 
 The instance count is far over the estimate. The rear-row goal needs
 LANES = 2, the products of the filters and the front solver cost more
@@ -78,7 +101,41 @@ stage's threshold swaps, the final netlist, SPEF and GDS, the hand-off
 views with bounded timing models and their read-back, and the project's
 own checks.
 
-@OPEN@
+Open in release 1.2 (`runs/r24_c6_release.rst`):
+
+- The rtl check fails on C6 with the report that it gave on C5 in the
+  release run R-C5b, whose inputs S-C5 had passed: 3,204 registers and
+  `ahb_hrdata` [29:28] read as differing, among them registers that carry
+  the same name on both sides and that it calls unmatched. The figures
+  repeat in S-C6a, S-C6 and in run T-C6, the check by itself at twice
+  the patience. It
+  is listed in `signoff/pending` as a fault of the command. Equivalence
+  of the final netlist to the synthesized one (equiv), the bench on both
+  netlists (gatesim), and the scan shift and BIST simulations on the
+  final netlist pass and stand in.
+- No `--release` run: it must fail while the rtl row is open.
+- C6 was built at commit 223b547 and its ECO stage's swaps and finish were
+  run with this commit's flow, so no single clean `make signoff` of this
+  commit has built the release. Between the two commits the RTL, the
+  constraints and every flow script but the ECO stage's (`flow/eco.tcl`,
+  `flow/eco_swap.tcl`, `flow/route.mk` and the ECO section of
+  `flow/config.tcl`) are the same.
+- Setup at SS has +5.4 ps and hold at FF +3.7 ps, thinner than C5's.
+- `make unit` (about 18 minutes, 16 of them in the engine's bench) is
+  not in CI. `tap_gate_tb` drives `rst_n` pulses of 5 ns while `tck`
+  runs, shorter than the minimum of interface 5.1; it models the TAP side
+  alone.
+- The register block decodes the engine and BIST launch itself for the
+  read multiplexer, with the same conditions as `seq_config` and
+  `bist_ctrl`. `regs_tb` checks the two against each other only through
+  its own stand-ins for those units, and the top-level bench through the
+  full block.
+- A command updated at the first or second `tck` edge after an `rst_n`
+  pulse during which `tck` was stopped can start BIST and still be
+  reported as aborted (interface 5.1).
+- Mutants 29, 30 and 108 survive the draw. 108 is the fault that the
+  earlier draw numbered 109, and `runs/r07_mutants.rst` argues that each
+  changes no output.
 
 ## Not checked
 
@@ -89,22 +146,29 @@ own checks.
 - SRAM timing and power: the fakeram macros have one typical view, used
   at every corner with a 10% derate, so every path through a macro, the
   macros' power and the IR drop are estimates.
-- RTL equivalence: 174 of 35,941 compare points of S-C5 rest on 20,000
-  random cycles, not on a proof.
+- RTL equivalence of C6: the command's rtl check fails as a fault of the
+  command (above), so the final netlist is not compared with the RTL by
+  a proof. In S-C5, 174 of 35,941 compare points rested on 20,000 random
+  cycles.
+- Metastability: no simulation models it. The TAP side's reset
+  synchronizer is checked on gates with delays (`tb/unit/tap_gate_run.sh`),
+  where each flop samples its input exactly at the edge.
 - DRC: the deck ran on 136 of the die's 676 windows, and markers of
   the 17 rules that stock blocks also break are not judged.
 - Scan: no ATPG was run, so there are no patterns and no fault coverage.
 - Timing models: they cover the functional mode only, and they match
   flat timing in the environment of the constraints (their drivers,
   loads and 5% derates), where every figure of every port agrees within
-  0.002 ps at SS, TT and FF (run V-C5b, `runs/r21_bounded_models.rst`).
+  0.002 ps at SS, TT and FF (run V-C6, `runs/r24_c6_release.rst`).
   A parent with other drivers or derates was not tried.
 
 ## Hand-off views
 
 `make views` writes the views of the routed block into `build/views/`
 from `build/route/final.odb` and the files of the same run, and reads
-the constraints and views back. @VIEWS@ `doc/integration.rst` is their
+the constraints and views back. In run V-C6, the views of C6, every figure
+of the timing models lies within 0.002 ps of flat timing at SS, TT and FF
+(2,068 figures of 517 ports a corner). `doc/integration.rst` is their
 datasheet for chip integration.
 
 | View | Path |
@@ -175,7 +239,8 @@ the four-state reset simulation and the reset fan-out check, runs
 `signoff run signoff/tenaya_dls.toml --only
 lock,design,bench,mutants,coverage`, synthesizes and places the block,
 runs the floorplan, supply and SLVT checks on the placed database, and
-runs `signoff run --early` on it. @CITIME@
+runs `signoff run --early` on it. The last CI run took 1,414 s, with the bench of release 1.1's
+patched copy that CI no longer runs.
 
 `make signoff` rebuilds every result from the committed files: synthesis,
 floorplan, power grid, placement, clock tree, global and detailed route,
