@@ -329,6 +329,41 @@ test or run that covers it. Bench runs are named by their plusargs
      - ``tb/unit/regs_run.sh`` passes on the frozen tree (10,123 checks)
        and on the tree that ``make eco-source`` patches (10,246), and fails
        with ``irq_q`` left out of the reset in ``rtl/regs_file.sv``
+   * - R5-1
+     - A read whose address phase is taken at the edge where a ``CTRL``
+       start write completes returned the state before the start:
+       ``BIST_STATUS`` 0x00000006 of the previous run and ``STATUS`` [0]
+       and [3] low, so firmware that polls at once stopped on the first
+       read.
+     - high
+     - The register block decodes the accepted launch of its registered
+       starts and shows it in the read multiplexer in that cycle (interface
+       3.5). The ERR bit of a refused start is set one edge later (interface
+       3.3).
+     - ``tb/unit/regs_run.sh``: directed start cases, 15 failing checks
+       before the mend, 12,859 passing after; run S-C6 bench
+   * - R5-2
+     - The TAP side read the asynchronously cleared output of its fabric
+       reset synchronizer as data in 108 registers, so an ``rst_n`` fall
+       near a ``tck`` edge could drop the request without recording the
+       abort, or load part of ``BIST_RESULT``.
+     - high
+     - The first stage, cleared by ``rst_n``, is read only by a two-flop
+       synchronizer, whose output all registers of the TAP side use
+       (specification 4.3). ``rst_n`` must now also be low for 4 ``tck``
+       cycles while ``tck`` runs (interface 5.1).
+     - ``tb/unit/tap_gate_run.sh``: 36 of 513 trials failed on gates with
+       delays before the mend, all pass after; ``make check-resets``;
+       ``tb/unit/tap_tb.sv`` and the ``resets`` run at the new edges
+   * - R5-3
+     - Power and drop were taken over the whole workload run, in which
+       the engine's clock gate was closed for about 78% of the time, not
+       at the peak workload.
+     - medium
+     - The workload keeps the engine busy through both pixel frames, and
+       sign-off takes power over the window in which all three units run
+       (specification 8).
+     - Run S-C6: 120.7 mW and 1.75% drop in the window
 
 2 Review of the architecture changes
 ====================================
@@ -358,3 +393,12 @@ row end with two lanes for W = 4 to 960, a reset in the middle of a run,
 start refused while busy, the 20-bit field, the alignment of the flags
 with the corrected point, and the new flops in the scan chains, on their
 own clock trees, and in BIST mode.
+
+4 Review of release 1.2
+=======================
+
+Rows R5-1 to R5-3 are faults of the delivered release 1.1 and their
+mends, each with the test that failed before the mend. The documents of
+the interface were checked against the RTL for the outcomes that they
+had left open, and restated where a reader had to guess.
+
