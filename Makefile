@@ -60,6 +60,6 @@ SIGNOFF_CORES ?= 8
 signoff: finish views layout-image four-state check_floorplan check-vt scan-sim bist-sim
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record
 
-ci: check-model four-state check-resets signoff-function place check_floorplan check-vt signoff-early
+ci: check-model four-state check-resets unit-ci signoff-function place check_floorplan check-vt signoff-early
 
 test: ci

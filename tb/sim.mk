@@ -19,7 +19,7 @@ TB_FAULTS  := u_ls0:137:77:0,u_ss:201:63:1
 TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
                       --x-initial unique --x-assign unique --top-module $(TB_TOP)
 
-.PHONY: sim sim-build cases unit
+.PHONY: sim sim-build cases unit unit-ci
 
 # ==================================================================
 # Build
@@ -85,3 +85,10 @@ unit:
 	done; \
 	echo "$$failed failed"; \
 	test $$failed -eq 0
+
+# The register and TAP benches, which CI runs. The engine's bench alone
+# takes about 16 minutes.
+UNIT_CI_RUNS := tb/unit/regs_run.sh tb/unit/tap_run.sh tb/unit/tap_gate_run.sh
+
+unit-ci:
+	@$(MAKE) --no-print-directory unit UNIT_RUNS="$(UNIT_CI_RUNS)"
