@@ -235,12 +235,12 @@ The project needs the installed tools below and downloads nothing.
 ## Use
 
 `make test` is the test command that CI runs. It checks the model, runs
-the four-state reset simulation and the reset fan-out check, runs
-`signoff run signoff/tenaya_dls.toml --only
-lock,design,bench,mutants,coverage`, synthesizes and places the block,
-runs the floorplan, supply and SLVT checks on the placed database, and
-runs `signoff run --early` on it. The last CI run took 1,414 s, with the bench of release 1.1's
-patched copy that CI no longer runs.
+the four-state reset simulation, the reset fan-out check and the
+register and TAP unit benches (`make unit-ci`), runs `signoff run
+signoff/tenaya_dls.toml --only lock,design,bench,mutants,coverage`,
+synthesizes and places the block, runs the floorplan, supply and SLVT
+checks on the placed database, and runs `signoff run --early` on it.
+@CITIME@
 
 `make signoff` rebuilds every result from the committed files: synthesis,
 floorplan, power grid, placement, clock tree, global and detailed route,
