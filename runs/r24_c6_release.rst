@@ -150,7 +150,7 @@ beside S-C6 (510 s), so it does not come from a time-out. It stands in
 netlist proved equal to the synthesized one), gatesim (the bench on both
 netlists) and the project's scan and BIST simulations on the final
 netlist stand in. S-C6r, the same run with that row listed, is given in
-section 8.
+section 7.
 
 6 Checks and views
 ==================
@@ -177,7 +177,19 @@ models are bounded:
     readback: TT models against flat, 2068 figures, furthest in the parent's favour 0.002 ps (tap_tms rise setup)
     readback: FF models against flat, 2068 figures, furthest in the parent's favour 0.001 ps (ahb_hsize[2] fall setup)
 
-7 Open
+7 Sign-off run S-C6r
+====================
+
+The same run again with ``--record``, with the rtl row in
+``signoff/pending``, gave the same figures:
+
+.. code-block:: text
+
+    OPEN  rtl          3 of 6 items passed, 2375 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF OPEN tenaya_dls (not signed off): 27 passed; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+8 Open
 ======
 
 - rtl stays open as a fault of the command (section 5), so no

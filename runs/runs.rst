@@ -597,7 +597,7 @@ and end caps.
      - n/a
      - ``r24_c6_release.rst``
    * - S-C6r
-     - sign-off of C6 again with ``--record`` and the rtl row pending
+     - sign-off of C6 again with ``--record`` and the rtl row pending: SIGNOFF OPEN, 27 groups pass, rtl open (tool)
      - 92,832
      - +5.4 (sign-off, SS)
      - 0

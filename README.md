@@ -22,7 +22,14 @@ database with the flow at commit 223b547, whose RTL, constraints and
 flow are those of this commit apart from the ECO stage's threshold
 swaps, which were then run on C6's routed database as the flow at this
 commit runs them (`runs/r24_c6_release.rst`). Its sign-off run S-C6
-@VERDICT@
+gives **SIGNOFF FAIL** with 27 groups passing and rtl failing, and run
+again with the rtl item listed in `signoff/pending` as a fault of the
+command (S-C6r), **SIGNOFF OPEN** with the same 27 groups passing and
+the same figures. Release 1.2 is therefore not signed off. The tenaya_dls
+rows of `runs/signoff.csv` hold the figures of S-C6r, and its
+tenaya_dls_eco1 rows those of release 1.1's last sign-off run (S-E8r).
+Every project check passes on C6: scan 16 of 16 chains, BIST 82 of 82
+runs, four-state, floorplan, SLVT 0.28%, reset fan-out.
 
 **Release 1.1** (commit 6654caa) added `CLIPPED` alone, as an ECO on the
 routed database of release 1.0, and is not signed off: its sign-off runs
@@ -42,7 +49,7 @@ signoff` from a fresh clone into an empty build folder, and S-C5 gives
 
 The table below gives each target of the specification against the
 figures of release 1.0 (run C5, its sign-off run S-C5) and of release
-1.2 (run C6, its sign-off run S-C6, whose figures are in
+1.2 (run C6, its sign-off runs S-C6 and S-C6r, whose figures are in
 `runs/signoff.csv`).
 
 | Target | Limit | 1.0 | 1.2 |
