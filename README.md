@@ -114,9 +114,9 @@ Open in release 1.2 (`runs/r24_c6_release.rst`):
   release run R-C5b, whose inputs S-C5 had passed: 3,204 registers and
   `ahb_hrdata` [29:28] read as differing, among them registers that carry
   the same name on both sides and that it calls unmatched. The figures
-  repeat in S-C6a, S-C6 and in run T-C6, the check by itself at twice
-  the patience. It
-  is listed in `signoff/pending` as a fault of the command. Equivalence
+  repeat in S-C6a, S-C6, S-C6r and in run T-C6, the check by itself at
+  twice the patience. It is listed in `signoff/pending` as a fault of
+  the command. Equivalence
   of the final netlist to the synthesized one (equiv), the bench on both
   netlists (gatesim), and the scan shift and BIST simulations on the
   final netlist pass and stand in.
@@ -128,8 +128,8 @@ Open in release 1.2 (`runs/r24_c6_release.rst`):
   `flow/eco_swap.tcl`, `flow/route.mk` and the ECO section of
   `flow/config.tcl`) are the same.
 - Setup at SS has +5.4 ps and hold at FF +3.7 ps, thinner than C5's.
-- `make unit` (about 18 minutes, 16 of them in the engine's bench) is
-  not in CI. `tap_gate_tb` drives `rst_n` pulses of 5 ns while `tck`
+- Of `make unit` (about 18 minutes, 16 of them in the engine's bench),
+  CI runs only the register and TAP benches (`make unit-ci`). `tap_gate_tb` drives `rst_n` pulses of 5 ns while `tck`
   runs, shorter than the minimum of interface 5.1; it models the TAP side
   alone.
 - The register block decodes the engine and BIST launch itself for the
@@ -206,7 +206,7 @@ command's `sdc.tcl` and expect `::clock_tree_built` set to 1 with
 propagated clocks. The stand-alone constraints need neither: each budget
 is resolved against the clock port with the reference register's
 latency at its corner, and each exception keeps its reason. Read back on
-the netlist and SPEF, they give the worst setup and hold of S-C5 in
+the netlist and SPEF, they give the worst setup and hold of S-C6 in
 every mode at SS and FF.
 
 ## Layout of the repository
