@@ -247,7 +247,8 @@ register and TAP unit benches (`make unit-ci`), runs `signoff run
 signoff/tenaya_dls.toml --only lock,design,bench,mutants,coverage`,
 synthesizes and places the block, runs the floorplan, supply and SLVT
 checks on the placed database, and runs `signoff run --early` on it.
-@CITIME@
+`.ci/run` took 19 min 53 s on 8 threads from a fresh clone of commit
+4828821.
 
 `make signoff` rebuilds every result from the committed files: synthesis,
 floorplan, power grid, placement, clock tree, global and detailed route,
