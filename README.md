@@ -17,7 +17,7 @@ the full flow from its RTL.
 
 ## Releases
 
-**Release 1.2** is the commit that holds this README. Run C6 built its
+**Release 1.2** is commit f3efc13, and it is not signed off. Run C6 built its
 database with the flow at commit 223b547, whose RTL, constraints and
 flow are those of this commit apart from the ECO stage's threshold
 swaps, which were then run on C6's routed database as the flow at this
