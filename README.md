@@ -25,7 +25,7 @@ commit runs them (`runs/r24_c6_release.rst`). Its sign-off run S-C6
 gives **SIGNOFF FAIL** with 27 groups passing and rtl failing, and run
 again with the rtl item listed in `signoff/pending` as a fault of the
 command (S-C6r), **SIGNOFF OPEN** with the same 27 groups passing and
-the same figures. Release 1.2 is therefore not signed off. The tenaya_dls
+the same figures. The tenaya_dls
 rows of `runs/signoff.csv` hold the figures of S-C6r, and its
 tenaya_dls_eco1 rows those of release 1.1's last sign-off run (S-E8r).
 Every project check passes on C6: scan 16 of 16 chains, BIST 82 of 82
