@@ -272,11 +272,12 @@ test or run that covers it. Bench runs are named by their plusargs
      - The views of release 1.0 came from a later commit's ``make views``
        (run V-C5), so no single commit builds that release.
      - medium
-     - ``make signoff`` builds the frozen database, its views and
-       sign-off, then the ECO, its views, the project's checks on its
-       netlist and its own sign-off, all from one commit.
-     - open: the release 1.1 runs started from C5's database
-       (``runs/r22_eco1_clipped.rst``)
+     - ``make signoff`` builds the database, its views, the project's
+       checks on its netlist and the sign-off run, all from one commit.
+     - Run G1: one ``make signoff`` from a fresh clone of one commit
+       builds release 1.3, its views, the project's checks and its
+       sign-off (``runs/r25_rtl_check_release.rst``); the release 1.1
+       runs had started from C5's database
    * - R4-3
      - The ECO took a frozen net in place of a patched one when their
        random words were equal. Near-constant words matched unrelated
@@ -364,6 +365,21 @@ test or run that covers it. Bench runs are named by their plusargs
        sign-off takes power over the window in which all three units run
        (specification 8).
      - Run S-C6: 120.7 mW and 1.75% drop in the window
+   * - R5-4
+     - The rtl check of the sign-off command failed on releases 1.1 and
+       1.2 and was listed as a fault of the command. The sign-off
+       configuration was at fault: its [[retimed]] entry named six of the
+       42 groups of RTL registers that synthesis merges into equal
+       registers or replaces by a constant, so the check found no partner
+       for the others and could not prove what they feed.
+     - medium
+     - [[retimed]] names the 42 groups, the RTL registers without a
+       partner whose names no register of the synthesized netlist
+       carries, and the row leaves ``signoff/pending``. A change of the
+       RTL or of synthesis that merges other registers needs the list
+       renewed.
+     - Runs T-C6a (the report of S-C6 again), T-C6d (7 of 7) and the
+       release run R-C6 (SIGNOFF PASS), ``runs/r25_rtl_check_release.rst``
 
 2 Review of the architecture changes
 ====================================
@@ -398,7 +414,9 @@ own clock trees, and in BIST mode.
 =======================
 
 Rows R5-1 to R5-3 are faults of the delivered release 1.1 and their
-mends, each with the test that failed before the mend. The documents of
+mends, each with the test that failed before the mend. Row R5-4 is a
+fault of the sign-off configuration of releases 1.1 and 1.2, shown by
+the rtl check with and without the mend. The documents of
 the interface were checked against the RTL for the outcomes that they
 had left open, and restated where a reader had to guess.
 

@@ -152,6 +152,11 @@ netlists) and the project's scan and BIST simulations on the final
 netlist stand in. S-C6r, the same run with that row listed, is given in
 section 7.
 
+The cause was later found in the configuration, not the command: its
+[[retimed]] entry named six of the 42 groups of RTL registers that
+synthesis merges or replaces by a constant, and with all 42 the check
+passes on C6 (``runs/r25_rtl_check_release.rst``, section 1).
+
 6 Checks and views
 ==================
 

@@ -606,3 +606,73 @@ and end caps.
      - 0
      - n/a
      - ``r24_c6_release.rst``
+   * - T-C6a
+     - rtl alone on C6 at commit 7517e81: the report of S-C6, 317 RTL registers without a partner
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r25_rtl_check_release.rst``
+   * - T-C6b
+     - rtl alone on C6, [[retimed]] with 48 groups: passes, 7 of 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r25_rtl_check_release.rst``
+   * - T-C6c
+     - rtl alone on C6, [[retimed]] with 70 groups, 22 of them with a partner: fails, 4,039 registers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r25_rtl_check_release.rst``
+   * - T-C6d
+     - rtl alone on C6, [[retimed]] with the 42 groups that synthesis removes: passes, 7 of 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r25_rtl_check_release.rst``
+   * - R-C6
+     - release run of C6 at commit b2ecb2b (``--release``): **SIGNOFF PASS**, 29 groups
+     - 92,832
+     - +5.4 (sign-off, SS)
+     - 0
+     - +3.7 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r25_rtl_check_release.rst``
+   * - G1
+     - ``make signoff`` from a fresh clone of commit b2ecb2b: final database, netlist and DEF equal to C6's
+     - 92,832
+     - +5.4 (extracted)
+     - 0
+     - +3.7 (FF, extracted)
+     - 0
+     - 0
+     - 11,405
+     - ``r25_rtl_check_release.rst``
+   * - S-G1
+     - sign-off of G1 with ``--record`` (in ``make signoff``): **SIGNOFF PASS**, 27 groups, figures equal to S-C6r
+     - 92,832
+     - +5.4 (sign-off, SS)
+     - 0
+     - +3.7 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r25_rtl_check_release.rst``

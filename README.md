@@ -6,36 +6,45 @@ It takes 3840x2160 HDR frames at up to 120 Hz, derives a 960x540 rear
 and divides each front pixel by the upsampled blur of the rear drive, so
 that the colour front panel and the monochrome rear panel together show the
 frame. It is one flat block, `tenaya_dls`, in ASAP7 at 1.1 GHz, with ten
-SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP. Release 1.2 adds
-the read-only register `CLIPPED`, the number of rear points that clipped
-in the last correcting pass of a run, shows a start written to `CTRL`
-to the read that follows the write, and takes the fabric reset on the
-TAP side of the clock crossing through one synchronizer. It is built by
-the full flow from its RTL.
+SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP. Since release 1.0
+it has the read-only register `CLIPPED`, the number of rear points that
+clipped in the last correcting pass of a run, shows a start written to
+`CTRL` to the read that follows the write, and takes the fabric reset on
+the TAP side of the clock crossing through one synchronizer. It is built
+by the full flow from its RTL.
 
 ![Layout of run C6: the ten SRAM macros (u_ls line stores, u_ds delay stores, u_bs blur rows, u_ss statistics row), standard cells coloured by unit, and the notch](runs/layout.png)
 
 ## Releases
 
-**Release 1.2** is commit f3efc13, and it is not signed off. Run C6 built its
-database with the flow at commit 223b547, whose RTL, constraints and
-flow are those of this commit apart from the ECO stage's threshold
-swaps, which were then run on C6's routed database as the flow at this
-commit runs them (`runs/r24_c6_release.rst`). Its sign-off run S-C6
-gives **SIGNOFF FAIL** with 27 groups passing and rtl failing, and run
-again with the rtl item listed in `signoff/pending` as a fault of the
-command (S-C6r), **SIGNOFF OPEN** with the same 27 groups passing and
-the same figures. The tenaya_dls
-rows of `runs/signoff.csv` hold the figures of S-C6r, and its
-tenaya_dls_eco1 rows those of release 1.1's last sign-off run (S-E8r).
-Every project check passes on C6: scan 16 of 16 chains, BIST 82 of 82
-runs, four-state, floorplan, SLVT 0.28%, reset fan-out.
+**Release 1.3** is commit RELEASE13, and it is signed off. Its RTL,
+constraints and flow are those of release 1.2. Its sign-off
+configuration names under [[retimed]] every RTL register that synthesis
+merges into an equal register or replaces by a constant, which release
+1.2's named only in part (`runs/r25_rtl_check_release.rst`). One `make
+signoff` from a fresh clone of commit b2ecb2b into an empty build folder
+(run G1, 1 hour 56 minutes) built it, and its sign-off run S-G1 gives
+**SIGNOFF PASS** with all 27 groups that apply in a clone passing. G1's
+final netlist and DEF equal those of C6, the database of release 1.2,
+byte for byte, and the release run R-C6 (`signoff run
+signoff/tenaya_dls.toml --release`) on C6 gives **SIGNOFF PASS** with all
+29 applicable groups passing, the lock among them. The tenaya_dls rows
+of `runs/signoff.csv` hold the figures of S-G1, and its tenaya_dls_eco1
+rows those of release 1.1's last sign-off run (S-E8r). Every project
+check passes on G1: scan 16 of 16 chains, BIST 82 of 82 runs,
+four-state, floorplan, SLVT 0.28%; the reset fan-out check runs on the
+sources in CI.
+
+**Release 1.2** (commit f3efc13) is not signed off. Run C6 built its
+database (`runs/r24_c6_release.rst`), and its sign-off runs left the rtl
+check open, listed as a fault of the command, which was the incomplete
+[[retimed]] entry above.
 
 **Release 1.1** (commit 6654caa) added `CLIPPED` alone, as an ECO on the
 routed database of release 1.0, and is not signed off: its sign-off runs
 left the rtl check open, and its held-net route needed six rounds
-(`runs/r22_eco1_clipped.rst`, `runs/r23_eco1_held_route.rst`). Release
-1.2 needs no ECO, so the ECO's patches (`eco/`), stages (`flow/eco.mk`,
+(`runs/r22_eco1_clipped.rst`, `runs/r23_eco1_held_route.rst`). Releases
+1.2 and 1.3 need no ECO, so the ECO's patches (`eco/`), stages (`flow/eco.mk`,
 `flow/eco1_*`) and configuration (`signoff/tenaya_dls_eco1.toml`) are
 outside the build and CI. They run at commit b096e66, whose RTL is that
 of release 1.0.
@@ -49,32 +58,33 @@ signoff` from a fresh clone into an empty build folder, and S-C5 gives
 
 The table below gives each target of the specification against the
 figures of release 1.0 (run C5, its sign-off run S-C5) and of release
-1.2 (run C6, its sign-off runs S-C6 and S-C6r, whose figures are in
+1.3 (run C6 and its release run R-C6; the clean build G1 and its
+sign-off run S-G1 give the same figures, which are in
 `runs/signoff.csv`).
 
-| Target | Limit | 1.0 | 1.2 |
+| Target | Limit | 1.0 | 1.3 |
 |---|---|---|---|
-| Setup at SS, every mode | met | WNS +19.2 ps (func, bist), +632 ps (shift, capture), S-C5 | WNS +5.4 ps (func, bist), +616 ps (shift, capture), S-C6 |
-| Hold at SS, TT and FF, every mode | met | WNS +7.0 ps (FF), +15.6 ps (TT), +28.0 ps (SS), S-C5 | WNS +3.7 ps (FF), +16.9 ps (TT), +19.7 ps (SS), S-C6 |
-| Clock-pin slew at TT | at most 60 ps | 43.6 ps, S-C5 | 42.1 ps, S-C6 |
-| Port registers from the mean clock arrival | 45.5 ps | 44.4 ps, S-C5 | 38.0 ps, S-C6 |
-| Slew at SS (Liberty limit) | at most 320 ps | 0 pins over, worst 291 ps, S-C5 | 0 pins over, S-C6 |
+| Setup at SS, every mode | met | WNS +19.2 ps (func, bist), +632 ps (shift, capture), S-C5 | WNS +5.4 ps (func, bist), +616 ps (shift, capture), R-C6 |
+| Hold at SS, TT and FF, every mode | met | WNS +7.0 ps (FF), +15.6 ps (TT), +28.0 ps (SS), S-C5 | WNS +3.7 ps (FF), +16.9 ps (TT), +19.7 ps (SS), R-C6 |
+| Clock-pin slew at TT | at most 60 ps | 43.6 ps, S-C5 | 42.1 ps, R-C6 |
+| Port registers from the mean clock arrival | 45.5 ps | 44.4 ps, S-C5 | 38.0 ps, R-C6 |
+| Slew at SS (Liberty limit) | at most 320 ps | 0 pins over, worst 291 ps, S-C5 | 0 pins over, R-C6 |
 | Port nets over 100 um | none (specification 7) | 0 of 1,064, C5 | 0 of 1,066, C6 |
-| Static IR drop at the peak workload | 2.4% per rail | 1.64% (VSS), 1.47% (VDD), S-C5, over the whole workload run (97.1 mW) | 1.75% (VSS), 1.70% (VDD), S-C6, over the peak window (120.7 mW) |
-| DRC, LVS, router | clean | clean, S-C5 | clean, S-C6 |
-| Equivalence, final netlist to synthesis | proved | every register and output, S-C5 | every register and output, S-C6 |
-| Equivalence, final netlist to RTL | proved | 257 of 257 outputs, 11,374 of 11,548 registers proved, the rest by 20,000 random cycles, S-C5 | **open**: the command reports 3,204 registers and 2 outputs as differing, listed as a fault of the command (`signoff/pending`) |
-| Rear row at W = 960 (`row_cycles`) | at most 485 cycles | 482 | 482, S-C6 |
-| Front row at 3840 (`front_row_cycles`) | at most 3,878 cycles | 3,843 | 3,843, S-C6 |
-| Front latency (`front_latency`) | at most 13 cycles | 6 | 6, S-C6 |
-| BIST run (`bist_cycles`) | at most 2,999 cycles | 2,567 | 2,567, S-C6 |
+| Static IR drop at the peak workload | 2.4% per rail | 1.64% (VSS), 1.47% (VDD), S-C5, over the whole workload run (97.1 mW) | 1.75% (VSS), 1.70% (VDD), R-C6, over the peak window (120.7 mW) |
+| DRC, LVS, router | clean | clean, S-C5 | clean, R-C6 |
+| Equivalence, final netlist to synthesis | proved | every register and output, S-C5 | every register and output, R-C6 |
+| Equivalence, final netlist to RTL | proved | 257 of 257 outputs, 11,374 of 11,548 registers proved, the rest by 20,000 random cycles, S-C5 | 257 of 257 outputs, 1,326 of 1,326 macro inputs, 11,420 of 11,596 registers proved, the rest by 20,000 random cycles, R-C6 |
+| Rear row at W = 960 (`row_cycles`) | at most 485 cycles | 482 | 482, R-C6 |
+| Front row at 3840 (`front_row_cycles`) | at most 3,878 cycles | 3,843 | 3,843, R-C6 |
+| Front latency (`front_latency`) | at most 13 cycles | 6 | 6, R-C6 |
+| BIST run (`bist_cycles`) | at most 2,999 cycles | 2,567 | 2,567, R-C6 |
 | BIST on the final netlist, each macro corrupted | reported at the right address | 82 of 82 runs, C5 | 82 of 82 runs, C6 |
 | Scan shift on the final netlist | every chain flushes | 16 of 16 chains, C5 | 16 of 16 chains, C6 |
 | Utilization of the L | 52% at placement | 52.40% placed, C5 | 52.51% placed, C6 |
 | SLVT share | at most 32% | 0.34% placed, C5 | 0.28% placed, C6 |
 | Scan chains | 16, lengths within one flop | 16 chains of 701 to 702, C5 | 16 chains of 704 to 705, C6 |
-| Coverage of lines and branches | 90% | 99.8% and 97.8%, S-C5 | 99.9% and 98.5%, S-C6 |
-| Mutants caught | locked bars | 93.3% of all, 95.0% in control logic, S-C5 | 93.3% of all, 95.0% in control logic, S-C6 |
+| Coverage of lines and branches | 90% | 99.8% and 97.8%, S-C5 | 99.9% and 98.5%, R-C6 |
+| Mutants caught | locked bars | 93.3% of all, 95.0% in control logic, S-C5 | 93.3% of all, 95.0% in control logic, R-C6 |
 | Instances | about 48,000 (estimate) | 92,620 cells and 5,436 taps routed, C5 | 92,832 cells and 5,436 taps routed, C6 |
 
 The instance count is far over the estimate. The rear-row goal needs
@@ -108,25 +118,13 @@ stage's threshold swaps, the final netlist, SPEF and GDS, the hand-off
 views with bounded timing models and their read-back, and the project's
 own checks.
 
-Open in release 1.2 (`runs/r24_c6_release.rst`):
+Open in release 1.3 (`runs/r24_c6_release.rst`,
+`runs/r25_rtl_check_release.rst`):
 
-- The rtl check fails on C6 with the report that it gave on C5 in the
-  release run R-C5b, whose inputs S-C5 had passed: 3,204 registers and
-  `ahb_hrdata` [29:28] read as differing, among them registers that carry
-  the same name on both sides and that it calls unmatched. The figures
-  repeat in S-C6a, S-C6, S-C6r and in run T-C6, the check by itself at
-  twice the patience. It is listed in `signoff/pending` as a fault of
-  the command. Equivalence
-  of the final netlist to the synthesized one (equiv), the bench on both
-  netlists (gatesim), and the scan shift and BIST simulations on the
-  final netlist pass and stand in.
-- No `--release` run: it must fail while the rtl row is open.
-- C6 was built at commit 223b547 and its ECO stage's swaps and finish were
-  run with this commit's flow, so no single clean `make signoff` of this
-  commit has built the release. Between the two commits the RTL, the
-  constraints and every flow script but the ECO stage's (`flow/eco.tcl`,
-  `flow/eco_swap.tcl`, `flow/route.mk` and the ECO section of
-  `flow/config.tcl`) are the same.
+- The [[retimed]] list of the sign-off configuration names the RTL
+  registers that synthesis removes, as found on C6. A change of the RTL
+  or of synthesis that merges other registers fails the rtl check until
+  the list is renewed from the check's list of points without a partner.
 - Setup at SS has +5.4 ps and hold at FF +3.7 ps, thinner than C5's.
 - Of `make unit` (about 18 minutes, 16 of them in the engine's bench),
   CI runs only the register and TAP benches (`make unit-ci`). `tap_gate_tb` drives `rst_n` pulses of 5 ns while `tck`
@@ -153,15 +151,15 @@ Open in release 1.2 (`runs/r24_c6_release.rst`):
 - SRAM timing and power: the fakeram macros have one typical view, used
   at every corner with a 10% derate, so every path through a macro, the
   macros' power and the IR drop are estimates.
-- RTL equivalence of C6: the command's rtl check fails as a fault of the
-  command (above), so the final netlist is not compared with the RTL by
-  a proof. In S-C5, 174 of 35,941 compare points rested on 20,000 random
-  cycles.
+- RTL equivalence, in part: in R-C6, 176 of the rtl check's 36,089
+  compare points lie behind registers that synthesis removes and rest on
+  64 random runs of 20,000 cycles, and 81 of them never changed in those
+  runs, so no run exercised them.
 - Metastability: no simulation models it. The TAP side's reset
   synchronizer is checked on gates with delays (`tb/unit/tap_gate_run.sh`),
   where each flop samples its input exactly at the edge.
 - DRC: the deck ran on 136 of the die's 676 windows, and markers of
-  the 17 rules that stock blocks also break are not judged.
+  the 16 rules that stock blocks also break are not judged (R-C6).
 - Scan: no ATPG was run, so there are no patterns and no fault coverage.
 - Timing models: they cover the functional mode only, and they match
   flat timing in the environment of the constraints (their drivers,
@@ -247,8 +245,8 @@ register and TAP unit benches (`make unit-ci`), runs `signoff run
 signoff/tenaya_dls.toml --only lock,design,bench,mutants,coverage`,
 synthesizes and places the block, runs the floorplan, supply and SLVT
 checks on the placed database, and runs `signoff run --early` on it.
-`.ci/run` took 19 min 53 s on 8 threads from a fresh clone of commit
-4828821.
+`.ci/run` took 12 min 56 s on 8 threads from a fresh clone of commit
+b2ecb2b, beside the views of run G1.
 
 `make signoff` rebuilds every result from the committed files: synthesis,
 floorplan, power grid, placement, clock tree, global and detailed route,
@@ -256,12 +254,12 @@ the ECO stage on the routed database, finish (final database, netlist,
 SPEF, GDS), the hand-off views with their read-back, the floorplan
 picture, the project's own checks (four-state reset run, floorplan and
 SLVT checks, scan shift and BIST simulations on the final netlist), and
-the full sign-off run, whose figures go to `runs/signoff.csv`. Run C6
-took 1 hour 36 minutes from synthesis to the routed database on 8
-threads, 57 minutes of it in detailed routing, and the ECO stage and
-finish about 10 minutes more. Detailed routing needs about 32 GB of
-memory, so it must not share the machine with another route or a
-sign-off run.
+the full sign-off run, whose figures go to `runs/signoff.csv`. Run G1
+took 1 hour 56 minutes on 8 threads: 63 minutes from synthesis to the
+final database, 40 of them in detailed routing, 19 for the views and the
+project's checks, and 33 for the sign-off run. Detailed routing needs
+about 29 GB of memory, so it must not share the machine with another
+route; in G1 it shared it with a sign-off run of 8 GB.
 
 The ECO stage (`make eco`) extracts the routed database. A late port
 register or a hold miss under 2 ps on a path with setup to spare is
