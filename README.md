@@ -17,7 +17,7 @@ by the full flow from its RTL.
 
 ## Releases
 
-**Release 1.3** is commit RELEASE13, and it is signed off. Its RTL,
+**Release 1.3** is commit a2ed6d5, and it is signed off. Its RTL,
 constraints and flow are those of release 1.2. Its sign-off
 configuration names under [[retimed]] every RTL register that synthesis
 merges into an equal register or replaces by a constant, which release
