@@ -366,12 +366,13 @@ test or run that covers it. Bench runs are named by their plusargs
        (specification 8).
      - Run S-C6: 120.7 mW and 1.75% drop in the window
    * - R5-4
-     - The rtl check of the sign-off command failed on releases 1.1 and
-       1.2 and was listed as a fault of the command. The sign-off
-       configuration was at fault: its [[retimed]] entry named six of the
-       42 groups of RTL registers that synthesis merges into equal
-       registers or replaces by a constant, so the check found no partner
-       for the others and could not prove what they feed.
+     - The rtl check of the sign-off command failed on release 1.2, as
+       on the ECO databases of release 1.1, and was listed as a fault of
+       the command. On release 1.2 the sign-off configuration was at
+       fault: its [[retimed]] entry named six of the 42 groups of RTL
+       registers that synthesis merges into equal registers or replaces
+       by a constant, so the check found no partner for the others and
+       could not prove what they feed. Release 1.1 was not tried again.
      - medium
      - [[retimed]] names the 42 groups, the RTL registers without a
        partner whose names no register of the synthesized netlist
@@ -415,8 +416,8 @@ own clock trees, and in BIST mode.
 
 Rows R5-1 to R5-3 are faults of the delivered release 1.1 and their
 mends, each with the test that failed before the mend. Row R5-4 is a
-fault of the sign-off configuration of releases 1.1 and 1.2, shown by
-the rtl check with and without the mend. The documents of
+fault of the sign-off configuration of release 1.2, shown by the rtl
+check with and without the mend. The documents of
 the interface were checked against the RTL for the outcomes that they
 had left open, and restated where a reader had to guess.
 

@@ -184,7 +184,28 @@ sign-off run.
 A local run of ``.ci/run`` from a fresh clone of commit b2ecb2b, with
 an empty home folder, printed ``ci: 9 passed, 0 failed`` in 776 s.
 
-4 Open
+4 Release run R-G1
+==================
+
+``signoff run signoff/tenaya_dls.toml --release -j 12 -D build=FOLDER``,
+with FOLDER the build folder of G1, at commit a2ed6d5, the commit of
+release 1.3, took 29 minutes alone on the machine:
+
+.. code-block:: text
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 273 s
+    PASS  slack        90 of 90 items passed, 340 s
+    PASS  lvs          7 of 7 items passed, 359 s
+    PASS  power        4 of 4 items passed, 988 s
+    PASS  gatesim      22 of 22 items passed, 1035 s
+    PASS  drc          3 of 3 items passed, 1232 s
+    PASS  mutants      2 of 2 items passed, 1269 s
+    PASS  rtl          7 of 7 items passed, 1584 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS tenaya_dls: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+5 Open
 ======
 
 - The [[retimed]] list follows what synthesis removes on this RTL. A

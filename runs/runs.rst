@@ -676,3 +676,13 @@ and end caps.
      - 0
      - n/a
      - ``r25_rtl_check_release.rst``
+   * - R-G1
+     - release run of G1 at commit a2ed6d5 (``--release``): **SIGNOFF PASS**, 29 groups
+     - 92,832
+     - +5.4 (sign-off, SS)
+     - 0
+     - +3.7 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r25_rtl_check_release.rst``

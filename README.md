@@ -22,13 +22,16 @@ constraints and flow are those of release 1.2. Its sign-off
 configuration names under [[retimed]] every RTL register that synthesis
 merges into an equal register or replaces by a constant, which release
 1.2's named only in part (`runs/r25_rtl_check_release.rst`). One `make
-signoff` from a fresh clone of commit b2ecb2b into an empty build folder
-(run G1, 1 hour 56 minutes) built it, and its sign-off run S-G1 gives
-**SIGNOFF PASS** with all 27 groups that apply in a clone passing. G1's
-final netlist and DEF equal those of C6, the database of release 1.2,
-byte for byte, and the release run R-C6 (`signoff run
-signoff/tenaya_dls.toml --release`) on C6 gives **SIGNOFF PASS** with all
-29 applicable groups passing, the lock among them. The tenaya_dls rows
+signoff` from a fresh clone of commit b2ecb2b, whose files differ from
+this commit's only in the documents, into an empty build folder (run G1,
+1 hour 56 minutes) built it, and its sign-off run S-G1 gives
+**SIGNOFF PASS** with all 27 groups that apply in a clone passing. The
+release run R-G1 (`signoff run signoff/tenaya_dls.toml --release`) at
+this commit on G1's build gives **SIGNOFF PASS** with all 29 applicable
+groups passing, the lock among them. G1's final netlist and DEF equal
+those of C6, the database of release 1.2, byte for byte, and the release
+run R-C6 on C6 at commit b2ecb2b passes as well. Later commits edit only
+the README, the review table and the run records. The tenaya_dls rows
 of `runs/signoff.csv` hold the figures of S-G1, and its tenaya_dls_eco1
 rows those of release 1.1's last sign-off run (S-E8r). Every project
 check passes on G1: scan 16 of 16 chains, BIST 82 of 82 runs,
