@@ -118,8 +118,8 @@ reset fan-out check, the mode constraints and their stand-alone
 versions, synthesis, floorplan, power grid on a 50 um bump checkerboard,
 scan insertion, placement, clock trees, routing on M2 to M7, the ECO
 stage's threshold swaps, the final netlist, SPEF and GDS, the hand-off
-views with bounded timing models and their read-back, and the project's
-own checks.
+views with bounded timing models and their read-back, the project's
+own checks, and sign-off: SIGNOFF PASS in the release run R-G1.
 
 Open in release 1.3 (`runs/r24_c6_release.rst`,
 `runs/r25_rtl_check_release.rst`):
