@@ -8,6 +8,7 @@ module tap_command_clk (
   input  logic         rst_sync_n,
 
   input  logic         request,
+  input  logic         settled,
   input  logic         command_start,
   output logic         acknowledge,
   output logic [103:0] snapshot,
@@ -30,6 +31,7 @@ module tap_command_clk (
 
   command_state_t state_q;
   logic           request_sync;
+  logic           settled_sync;
   logic           low_seen_q;
   logic           start_q;
   logic           rejected_q;
@@ -42,13 +44,23 @@ module tap_command_clk (
     .q   (request_sync)
   );
 
+  tdls_sync u_settled_sync (
+    .clk (clk),
+    .d   (settled),
+    .q   (settled_sync)
+  );
+
   // ================================================================
   // Handshake
   // ================================================================
 
   // Only a rising request after a low level seen since reset is taken,
   // so a request left high across a fabric reset is never replayed.
-  // The start bit is stable while the request is high.
+  // The TAP side may also raise a request after rst_n has risen and
+  // before it takes the reset itself, when tck stopped during the pulse.
+  // It drops that request and reports it aborted, so none is taken until
+  // the TAP side has settled. The start bit is stable while the request
+  // is high.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       state_q       <= IDLE;
@@ -62,7 +74,7 @@ module tap_command_clk (
           if (!request_sync) begin
             low_seen_q <= 1'b1;
           end
-          if (request_sync & low_seen_q) begin
+          if (request_sync & low_seen_q & settled_sync) begin
             low_seen_q <= 1'b0;
             start_q    <= command_start;
             state_q    <= ISSUE;

@@ -15,6 +15,7 @@ module tap_command_tck (
   input  logic [103:0] snapshot,
 
   output logic         request,
+  output logic         settled,
   output logic         command_start,
   output logic [3:0]   control_status,
   output logic [102:0] result
@@ -41,7 +42,8 @@ module tap_command_tck (
     .clk        (tck),
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (fabric_ready)
+    .rst_sync_n (fabric_ready),
+    .settled_n  (settled)
   );
 
   tdls_sync u_acknowledge_sync (

@@ -91,7 +91,7 @@ reason = "in the scan modes clk and tck run in phase from the tester, and rst_n,
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "bist"]
-reason = "rst_n enters clk through the two-flop reset synchronizer, and tck through the TAP side's capture flop, which it clears asynchronously and which only a two-flop synchronizer on tck reads; the TAP side's registers read that synchronizer's output"
+reason = "rst_n enters clk through the two-flop reset synchronizer, and tck through the TAP side's capture flop, which it clears asynchronously together with the three stages of the settled flag behind it; on tck the capture is read only by a two-flop synchronizer, whose output the TAP side's registers read, and by the first stage of that flag"
 
 [[crossing]]
 scheme = "other"
@@ -103,6 +103,11 @@ reason = "trst_n clears the TAP flops asynchronously as IEEE 1149.1 allows; a re
 scheme = "synchroniser"
 from   = ["u_tap.u_command_tck.request_q_reg", "u_tap.u_command_clk.acknowledge_q_reg"]
 reason = "four-phase request and acknowledge of a TAP BIST command, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.u_command_tck.u_fabric_reset.settle[2]_reg"]
+reason = "the TAP side's settled flag, which rises one tck edge after the TAP side has taken a fabric reset, through a two-flop synchronizer; the clk side takes no request while it is low"
 
 [[crossing]]
 scheme = "qualified"
