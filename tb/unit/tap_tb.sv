@@ -17,6 +17,12 @@ module tap_tb;
   localparam logic [3:0] IR_BIST_RESULT = 4'h9;
   localparam logic [3:0] IR_BYPASS      = 4'hF;
 
+  // controller state codes of IEEE 1149.1
+  localparam logic [3:0] STATE_EXIT2_DR      = 4'h0;
+  localparam logic [3:0] STATE_EXIT1_DR      = 4'h1;
+  localparam logic [3:0] STATE_UPDATE_DR     = 4'h5;
+  localparam logic [3:0] STATE_RUN_TEST_IDLE = 4'hC;
+
   // ================================================================
   // Clocks and resets
   // ================================================================
@@ -343,6 +349,16 @@ module tap_tb;
     check(tries < 20, $sformatf("command never acknowledged, status %b", status));
   endtask
 
+  task automatic poll_pending(output logic [3:0] status);
+    int tries;
+    tries = 0;
+    do begin
+      read_control(status);
+      tries++;
+    end while (status[0] && tries < 20);
+    check(!status[0], $sformatf("command still pending, status %b", status));
+  endtask
+
   task automatic read_result(output logic [102:0] result);
     logic [127:0] captured;
     set_ir(IR_BIST_RESULT);
@@ -426,14 +442,19 @@ module tap_tb;
     next_addr  = '0;
   endtask
 
-  // from Run-Test/Idle to Pause-DR with a start shifted into BIST_CTRL
-  task automatic hold_start_in_pause();
+  // from Run-Test/Idle to Exit1-DR with a start shifted into BIST_CTRL
+  task automatic shift_start();
     bit tdo;
     set_ir(IR_BIST_CTRL);
     tms_sequence(3, 16'b001);
     for (int i = 0; i < 4; i++) begin
       tck_cycle(i == 3, i == 0, tdo);
     end
+  endtask
+
+  // from Run-Test/Idle to Pause-DR with a start shifted into BIST_CTRL
+  task automatic hold_start_in_pause();
+    shift_start();
     tms_sequence(1, 16'h0);
   endtask
 
@@ -466,6 +487,16 @@ module tap_tb;
     int           rise_at;
     bit           pulse_done;
     bit           tdo;
+    string        stop_name;
+    logic [3:0]   stop_state;
+    int           to_stop_length;
+    logic [15:0]  to_stop;
+    int           from_stop_length;
+    logic [15:0]  from_stop;
+    int           stop_cycles;
+    int           starts_before;
+    bit           aborted_only;
+    bit           run_once;
     if ($test$plusargs("bad_expectation")) begin
       bad_expectation = 1;
     end
@@ -655,8 +686,10 @@ module tap_tb;
     end
 
     // start updated at the n-th tck edge after a pulse while tck is
-    // stopped. The clk side has left reset, so it may run BIST for the
-    // first and second edge, and the run goes on.
+    // stopped. The clk side has left reset before the first edge, and the
+    // TAP side takes the reset at the third, so a start updated at any of
+    // the first three edges must be aborted without a BIST run. A start
+    // updated at the fourth runs and is acknowledged.
     for (int n = 1; n <= 4; n++) begin
       load_snapshot(n + 5, snapshot);
       hold_start_in_pause();
@@ -676,18 +709,81 @@ module tap_tb;
               $sformatf("start at edge 4 after a stopped-tck pulse: status %b, %0d runs", status, runs - count));
       end else begin
         read_control(status);
-        check(status == 4'b0100, $sformatf("start at edge %0d after a stopped-tck pulse: status %b", n, status));
-        check(runs <= count + (n < 3 ? 1 : 0),
-              $sformatf("start at edge %0d after a stopped-tck pulse: %0d runs", n, runs - count));
-        if (runs > count) begin
-          check(bist_busy === 1'b1, $sformatf("run for edge %0d after a stopped-tck pulse stopped by the abort", n));
-        end
-        $display("start at edge %0d after a stopped-tck pulse: aborted, %0d runs", n, runs - count);
+        check(status == 4'b0100 && runs == count,
+              $sformatf("start at edge %0d after a stopped-tck pulse: status %b, %0d runs", n, status, runs - count));
         read_result(result);
         check(result == snapshot, $sformatf("BIST_RESULT %h after an abort, expected %h", result, snapshot));
       end
       wait_model_idle();
       command_and_check(2'b10, 1'b0, "status after a start near a stopped-tck pulse");
+    end
+
+    // start left in Exit1-DR, Exit2-DR or Update-DR while rst_n pulses
+    // with tck stopped, then updated at the second, second or first edge.
+    // The command is either aborted with no BIST start or acknowledged
+    // after exactly one run, and a start sent again runs.
+    for (int stop = 0; stop < 3; stop++) begin
+      for (int trial = 0; trial < 3; trial++) begin
+        case (stop)
+          0: begin
+            stop_name        = "Exit1-DR";
+            stop_state       = STATE_EXIT1_DR;
+            to_stop_length   = 0;
+            to_stop          = 16'b0;
+            from_stop_length = 2;
+            from_stop        = 16'b01;
+          end
+          1: begin
+            stop_name        = "Exit2-DR";
+            stop_state       = STATE_EXIT2_DR;
+            to_stop_length   = 2;
+            to_stop          = 16'b10;
+            from_stop_length = 2;
+            from_stop        = 16'b01;
+          end
+          default: begin
+            stop_name        = "Update-DR";
+            stop_state       = STATE_UPDATE_DR;
+            to_stop_length   = 1;
+            to_stop          = 16'b1;
+            from_stop_length = 1;
+            from_stop        = 16'b0;
+          end
+        endcase
+        stop_cycles = 50 + 225 * trial;
+
+        // stop and pulse
+        shift_start();
+        tms_sequence(to_stop_length, to_stop);
+        check(dut.u_controller.state_q == stop_state, $sformatf("tck not stopped in %s", stop_name));
+        count         = runs;
+        starts_before = starts_seen;
+        pulse_rst(4);
+        wait (rst_sync_n === 1'b1);
+        wait_clk(stop_cycles);
+
+        // update and poll
+        tms_sequence(from_stop_length, from_stop);
+        check(dut.u_controller.state_q == STATE_RUN_TEST_IDLE, $sformatf("not in Run-Test/Idle after the update from %s", stop_name));
+        poll_pending(status);
+        aborted_only = status[2] && !status[1] && starts_seen == starts_before;
+        run_once     = status[1] && !status[2] && runs == count + 1;
+        check(aborted_only || run_once,
+              $sformatf("start stopped in %s for %0d clk cycles after rst_n: status %b, %0d BIST starts, %0d runs",
+                        stop_name, stop_cycles, status, starts_seen - starts_before, runs - count));
+        if (aborted_only) begin
+          $display("start stopped in %s for %0d clk cycles after rst_n: aborted, no run", stop_name, stop_cycles);
+        end else if (run_once) begin
+          $display("start stopped in %s for %0d clk cycles after rst_n: acknowledged, one run", stop_name, stop_cycles);
+        end
+        wait_model_idle();
+
+        // sent again
+        count = runs;
+        command_and_check(2'b01, 1'b0, $sformatf("start sent again after a stop in %s", stop_name));
+        check(runs == count + 1, $sformatf("start sent again after a stop in %s: %0d runs", stop_name, runs - count));
+        wait_model_idle();
+      end
     end
 
     // test reset alone while tck is stopped, at each clk cycle of a transfer
