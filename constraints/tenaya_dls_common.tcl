@@ -167,11 +167,11 @@ proc clock_crossings {clk_period tck_period} {
 proc scan_clock_crossings {} {
   set command_receivers [get_pins {
     u_tap.u_command_clk.u_request_sync.stage1_reg/D
-    u_tap.u_command_clk.u_settled_sync.stage1_reg/D
+    u_tap.u_command_clk.u_reset_busy_sync.stage1_reg/D
     u_tap.u_command_clk.start_q_reg/D
   }]
 
-  # Hold is released at the D pins of the clk side's request and settled
+  # Hold is released at the D pins of the clk side's request and reset busy
   # synchronizers and the start bit that the request qualifies. tck
   # reaches its registers 100 to 170 ps ahead of clk, so these three
   # sample a tck launch of their own edge. Their scan inputs stay timed.

@@ -22,7 +22,7 @@ set dbu   [$block getDefUnits]
 # synchronizers are infrastructure like the other tdls_ modules.
 set unit_paths {
   {^u_eng\.u_(config|issue|input|beat|output)\.}                       seq
-  {^u_tap\..*\.u_(request_sync|settled_sync|acknowledge_sync|fabric_reset)\.}  tdls
+  {^u_tap\..*\.u_(request_sync|reset_busy_sync|acknowledge_sync|fabric_reset)\.}  tdls
   {^u_eng\.}                                                           eng
   {^u_stat\.}                                                          stat
   {^u_fs\.}                                                            fs

@@ -8,7 +8,7 @@ module tap_command_clk (
   input  logic         rst_sync_n,
 
   input  logic         request,
-  input  logic         settled,
+  input  logic         reset_busy,
   input  logic         command_start,
   output logic         acknowledge,
   output logic [103:0] snapshot,
@@ -31,7 +31,7 @@ module tap_command_clk (
 
   command_state_t state_q;
   logic           request_sync;
-  logic           settled_sync;
+  logic           reset_busy_sync;
   logic           low_seen_q;
   logic           start_q;
   logic           rejected_q;
@@ -44,10 +44,10 @@ module tap_command_clk (
     .q   (request_sync)
   );
 
-  tdls_sync u_settled_sync (
+  tdls_sync u_reset_busy_sync (
     .clk (clk),
-    .d   (settled),
-    .q   (settled_sync)
+    .d   (reset_busy),
+    .q   (reset_busy_sync)
   );
 
   // ================================================================
@@ -58,9 +58,9 @@ module tap_command_clk (
   // so a request left high across a fabric reset is never replayed.
   // The TAP side may also raise a request after rst_n has risen and
   // before it takes the reset itself, when tck stopped during the pulse.
-  // It drops that request and reports it aborted, so none is taken until
-  // the TAP side has settled. The start bit is stable while the request
-  // is high.
+  // It drops that request and reports it aborted, so none is taken while
+  // the TAP side's reset busy flag is high. The start bit is stable while
+  // the request is high.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       state_q       <= IDLE;
@@ -74,7 +74,7 @@ module tap_command_clk (
           if (!request_sync) begin
             low_seen_q <= 1'b1;
           end
-          if (request_sync & low_seen_q & settled_sync) begin
+          if (request_sync & low_seen_q & ~reset_busy_sync) begin
             low_seen_q <= 1'b0;
             start_q    <= command_start;
             state_q    <= ISSUE;

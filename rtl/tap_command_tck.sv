@@ -15,7 +15,7 @@ module tap_command_tck (
   input  logic [103:0] snapshot,
 
   output logic         request,
-  output logic         settled,
+  output logic         reset_busy,
   output logic         command_start,
   output logic [3:0]   control_status,
   output logic [102:0] result
@@ -43,7 +43,7 @@ module tap_command_tck (
     .rst_n      (rst_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (fabric_ready),
-    .settled_n  (settled)
+    .rst_busy   (reset_busy)
   );
 
   tdls_sync u_acknowledge_sync (

@@ -36,7 +36,7 @@ module tap_top (
   logic [3:0]   control_status;
   logic [102:0] result;
   logic         request;
-  logic         settled;
+  logic         reset_busy;
   logic         command_start;
   logic         acknowledge;
   logic [103:0] snapshot;
@@ -94,7 +94,7 @@ module tap_top (
     .acknowledge    (acknowledge),
     .snapshot       (snapshot),
     .request        (request),
-    .settled        (settled),
+    .reset_busy     (reset_busy),
     .command_start  (command_start),
     .control_status (control_status),
     .result         (result)
@@ -104,7 +104,7 @@ module tap_top (
     .clk            (clk),
     .rst_sync_n     (rst_sync_n),
     .request        (request),
-    .settled        (settled),
+    .reset_busy     (reset_busy),
     .command_start  (command_start),
     .acknowledge    (acknowledge),
     .snapshot       (snapshot),

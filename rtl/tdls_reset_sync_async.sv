@@ -8,12 +8,12 @@ module tdls_reset_sync_async (
   input  logic rst_n,
   input  logic scan_mode,
   output logic rst_sync_n,
-  output logic settled_n
+  output logic rst_busy
 );
 
   logic       stage1;
   logic       resync_n;
-  logic [2:0] settle;
+  logic [3:0] busy;
 
   // Capture, so that a pulse is held while clk is stopped
   always_ff @(posedge clk or negedge rst_n) begin
@@ -35,19 +35,20 @@ module tdls_reset_sync_async (
 
   assign rst_sync_n = scan_mode ? rst_n : resync_n;
 
-  // Settled flag
-  // Three more stages under the same clear rise one edge after the last
-  // edge at which rst_sync_n can still show the reset. Another clock
-  // domain reads the flag through its own synchronizer, to learn that
-  // this side has taken every earlier reset.
+  // Busy flag
+  // A chain of its own, set by rst_n, falls at the fourth edge after
+  // rst_n rises, when rst_sync_n reads high again. That is always a later
+  // edge than the first at which rst_sync_n reads the reset, so another
+  // clock domain can tell from it that this side has taken every earlier
+  // reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle <= '0;
+      busy <= '1;
     end else begin
-      settle <= {settle[1:0], stage1};
+      busy <= {busy[2:0], 1'b0};
     end
   end
 
-  assign settled_n = settle[2];
+  assign rst_busy = busy[3];
 
 endmodule

@@ -91,7 +91,7 @@ reason = "in the scan modes clk and tck run in phase from the tester, and rst_n,
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func", "bist"]
-reason = "rst_n enters clk through the two-flop reset synchronizer, and tck through the TAP side's capture flop, which it clears asynchronously together with the three stages of the settled flag behind it; on tck the capture is read only by a two-flop synchronizer, whose output the TAP side's registers read, and by the first stage of that flag"
+reason = "rst_n enters clk through the two-flop reset synchronizer, and tck through the TAP side's capture flop, which it clears asynchronously and which only a two-flop synchronizer on tck reads, and through the TAP side's reset busy chain, which it sets asynchronously; the TAP side's registers read that synchronizer's output"
 
 [[crossing]]
 scheme = "other"
@@ -106,8 +106,8 @@ reason = "four-phase request and acknowledge of a TAP BIST command, each through
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tap.u_command_tck.u_fabric_reset.settle[2]_reg"]
-reason = "the TAP side's settled flag, which rises one tck edge after the TAP side has taken a fabric reset, through a two-flop synchronizer; the clk side takes no request while it is low"
+from   = ["u_tap.u_command_tck.u_fabric_reset.busy[3]_reg"]
+reason = "the TAP side's reset busy flag, which falls at the first tck edge at which the TAP side is out of a fabric reset, through a two-flop synchronizer; the clk side takes no request while it is high"
 
 [[crossing]]
 scheme = "qualified"
