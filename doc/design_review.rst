@@ -381,6 +381,20 @@ test or run that covers it. Bench runs are named by their plusargs
        renewed.
      - Runs T-C6a (the report of S-C6 again), T-C6d (7 of 7) and the
        release run R-C6 (SIGNOFF PASS), ``runs/r25_rtl_check_release.rst``
+   * - R6-1
+     - After an ``rst_n`` pulse during which ``tck`` was stopped, the TAP
+       side's synchronized reset still read high at the first two ``tck``
+       edges. A start updated there (``tck`` stopped in Exit1-DR, Exit2-DR
+       or Update-DR) reached a ``clk`` side that had left reset, so BIST
+       ran, and the TAP side then dropped the request and reported it
+       aborted. A host that sends an aborted command again then had it
+       refused or started a second run.
+     - high
+     - ``rst_n`` also sets a reset busy flag on the TAP side, a chain of
+       its own that falls at the fourth ``tck`` edge after ``rst_n``
+       rises, and the ``clk`` side takes a request only while the flag is
+       low (specification 4.3, interface 5.1).
+     - TESTS_R6_1
 
 2 Review of the architecture changes
 ====================================
@@ -421,3 +435,9 @@ check with and without the mend. The documents of
 the interface were checked against the RTL for the outcomes that they
 had left open, and restated where a reader had to guess.
 
+5 Review of release 1.3
+=======================
+
+Row R6-1 is a fault of the delivered release 1.3 and its mend, with the
+tests that failed before the mend. The reset sections of the
+specification and the interface were restated for the mended crossing.

@@ -427,7 +427,7 @@ accepted before reset is dropped. Reset clears the registers to their
 reset values, stops the engine, both streaming units and BIST, and clears
 the BIST results. ``rst_n`` must be low for at least 4 cycles of ``clk``
 while ``clk`` runs, and for at least 4 cycles of ``tck`` while ``tck``
-runs, so that the TAP side is in reset before the ``clk`` side leaves it.
+runs, so that the TAP side is in reset at the edges given below.
 
 A fabric reset alone also aborts a TAP command in flight. The TAP side of
 the crossing holds an ``rst_n`` pulse without ``tck`` and passes it to its
@@ -458,15 +458,21 @@ during which ``tck`` was stopped therefore still captures the request as
 pending, and the host's next poll reads it as aborted. A command taken at
 the first or second edge after ``rst_n`` falls is aborted with the rest,
 and a command updated at an edge where the TAP side is in reset raises no
-request and is recorded as aborted. While ``tck`` runs, no BIST run starts
-for such a command, because the ``clk`` side enters reset before the
-request reaches it and leaves reset only after the TAP side has dropped
-the request. After a pulse during which ``tck``
-was stopped, the ``clk`` side has left reset before the first edge, so it
-may take the start of a command updated at the first or second edge, and
-that BIST run goes on although the command is reported as aborted. A host
-that stops ``tck`` only in Run-Test/Idle or Test-Logic-Reset needs at
-least four edges to reach Update-DR and never meets this case.
+request and is recorded as aborted. After a pulse during which ``tck`` was
+stopped, a command updated at the first or second edge raises a request
+that is dropped and recorded as aborted at the third.
+
+No BIST run is carried out for a command that is recorded as aborted.
+``rst_n`` sets a reset busy flag on the TAP side asynchronously, and the
+flag falls at the fourth ``tck`` edge after ``rst_n`` rises, or the fifth
+if ``rst_n`` rises within the recovery window of the first. That is
+always a later edge than the one at which the TAP side drops a pending
+request. The ``clk`` side takes a request only while the flag is low, so
+it never acts on a request that the TAP side drops, and a command
+updated once the TAP side is out of reset is carried out and
+acknowledged. A BIST run
+that the ``clk`` side started before it entered reset is stopped by that
+reset.
 
 5.2 Test reset
 --------------

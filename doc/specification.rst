@@ -468,16 +468,30 @@ would make the TAP ignore the first two ``tck`` edges (case R2-3).
 The TAP side of the crossing has its own reset synchronizer on ``tck``.
 Its first stage is cleared asynchronously by ``rst_n`` and holds a pulse
 while ``tck`` is stopped. A two-flop synchronizer without reset reads that
-stage and nothing else does, so the level read by the request, status and
-result registers changes only at ``tck`` edges and all of them take the
-reset at the same edge. Read directly by those registers, the asynchronous
-fall would reach each of them at its own time near an edge, and could drop
-the request without recording the abort or load only part of
-``BIST_RESULT``. A pending request is dropped while the synchronized level
-is low, so a fabric reset during a stopped ``tck`` can't leave the request
-high against a ``clk`` side that waits for a low level (case R2-4). The
-``clk`` side acts only on a rising request that follows a low level seen
-since its own reset.
+stage, so the level read by the request, status and result registers
+changes only at ``tck`` edges and all of them take the reset at the same
+edge. Read directly by those registers, the asynchronous fall would reach
+each of them at its own time near an edge, and could drop the request
+without recording the abort or load only part of ``BIST_RESULT``. A
+pending request is dropped while the synchronized level is low, so a
+fabric reset during a stopped ``tck`` can't leave the request high
+against a ``clk`` side that waits for a low level (case R2-4). The ``clk``
+side acts only on a rising request that follows a low level seen since
+its own reset.
+
+A second chain of four flops on ``tck``, which ``rst_n`` sets
+asynchronously and which clears one stage an edge, is the reset busy
+flag. It falls at the fourth edge after ``rst_n`` rises, the first at
+which the synchronized level reads high again. The ``clk`` side takes a
+request only while the flag, through a two-flop synchronizer of its own,
+is low. The chain does not start from the first stage of the reset
+synchronizer, since a synchronizer's first stage must feed its second
+alone, and its own first stage is set, not cleared, so that synthesis
+does not merge it with that stage. The synchronized level lags a pulse
+during which ``tck`` was stopped by two edges, and a request raised at
+those edges reaches a ``clk`` side that has already left reset. The TAP
+side drops that request at the third edge and reports it aborted, and the
+high flag keeps the ``clk`` side from starting BIST for it (case R6-1).
 
 The start bit of a TAP command, which the ``clk`` side samples while the
 request is high, has no test reset. ``trst_n`` clears the request
@@ -510,11 +524,14 @@ needs no ``tck`` during the pulse. It is in reset from the third ``tck``
 edge after ``rst_n`` falls up to the third edge after ``rst_n`` rises,
 each one edge later when ``rst_n`` changes within the setup or recovery
 window of the first ``tck`` edge, so a pulse while ``tck`` is stopped acts
-at the third edge alone. With 4 ``tck`` cycles of ``rst_n`` the TAP side is
-in reset before the ``clk`` side leaves it, so no BIST run starts after the
-``clk`` side leaves reset for a command that the TAP side reports as
-aborted. A run that the ``clk`` side started just before its reset is
-stopped by that reset.
+at the third edge alone. The reset busy flag is high from the fall of
+``rst_n`` up to the fourth edge after it rises (the fifth within the
+recovery window), always past the edge at which the TAP side drops a
+pending request, so the ``clk`` side takes no request that the TAP side
+drops. With 4 ``tck`` cycles of ``rst_n`` while
+``tck`` runs, the TAP side is in reset over the edges that the table of
+interface 5.1 gives. A run that the ``clk`` side started just before its
+reset is stopped by that reset.
 ``trst_n`` must be low for 10 ns, since it acts without ``tck``.
 
 5 Modes
