@@ -394,7 +394,10 @@ test or run that covers it. Bench runs are named by their plusargs
        its own that falls at the fourth ``tck`` edge after ``rst_n``
        rises, and the ``clk`` side takes a request only while the flag is
        low (specification 4.3, interface 5.1).
-     - TESTS_R6_1
+     - ``tb/unit/tap_run.sh``: a start left in Exit1-DR, Exit2-DR or
+       Update-DR across the pulse, nine cases, and the start at the n-th
+       edge after a stopped-tck pulse; 11 failing checks before the mend
+       (status 0100 with one run), 1,648,079 passing after
 
 2 Review of the architecture changes
 ====================================
