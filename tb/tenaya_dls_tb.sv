@@ -2655,13 +2655,14 @@ module tenaya_dls_tb;
     tap_result(result);
     check_tap_result(result, 3'b110, "TAP result after BIST across a test reset");
 
-    // resets in every cycle of a TAP command, and the tck edges at
-    // which the TAP side is in reset
+    // resets in every cycle of a TAP command, the tck edges at which
+    // the TAP side is in reset, and the scan states where tck stops
     test_reset_sweep_fabric(result);
     test_reset_sweep_stopped();
     test_reset_edges_fall();
     test_reset_edges_rise();
     test_reset_edges_stopped();
+    test_reset_stop_states();
     test_reset_sweep_test();
     ahb_write(ADDR_IRQ_ENABLE, 32'h0);
     check_err(32'h0, "reset sweeps");
@@ -2976,9 +2977,10 @@ module tenaya_dls_tb;
   endtask
 
   // A start updated at edge n after an rst_n pulse while tck is stopped.
-  // The TAP side is in reset at the third edge alone. For the first and
-  // second edge the clk side, already out of reset, may start BIST, and
-  // that run goes on although the command is aborted.
+  // The TAP side is in reset at the third edge alone. A start updated at
+  // the first, second or third edge is aborted and starts no BIST run,
+  // although the clk side has left reset before the first edge. One
+  // updated at the fourth edge is acknowledged and runs.
   task automatic test_reset_edges_stopped();
     logic [127:0] captured;
     logic         unused;
@@ -3026,11 +3028,8 @@ module tenaya_dls_tb;
         if (result !== previous) begin
           fail($sformatf("start at edge %0d after a stopped-tck pulse: BIST_RESULT %h, expected %h", n, result, previous));
         end
-        if (running && n == 3) begin
-          fail("start at edge 3 after a stopped-tck pulse: BIST running");
-        end
         if (running) begin
-          $display("resets: start at edge %0d after a stopped-tck pulse aborted, BIST run", n);
+          fail($sformatf("start at edge %0d after a stopped-tck pulse: aborted, but BIST running", n));
         end else begin
           $display("resets: start at edge %0d after a stopped-tck pulse aborted, no BIST run", n);
         end
@@ -3042,6 +3041,97 @@ module tenaya_dls_tb;
       end else begin
         ahb_expect(ADDR_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, $sformatf("start at edge %0d after a stopped-tck pulse", n));
       end
+    end
+  endtask
+
+  // A start is scanned into BIST_CTRL and tck stops low in Exit1-DR,
+  // Exit2-DR or Update-DR while rst_n pulses. tck restarts 50 to 500
+  // cycles later, so the update falls at the first or second edge after
+  // the pulse and the TAP side aborts the command at the third.
+  // BIST_STATUS is read 20 cycles after the update edge and again once
+  // the poll shows no request, so a run started by the aborted command
+  // reads busy or done. The start sent again must be acknowledged, run
+  // and pass.
+  task automatic test_reset_stop_states();
+    logic [127:0] captured;
+    logic         unused;
+    logic [3:0]   status;
+    logic [31:0]  early_status;
+    logic [31:0]  late_status;
+    logic [31:0]  data;
+    logic         ran;
+    string        stop_names [3];
+    int           gaps [3];
+    string        what;
+    stop_names[0] = "Exit1-DR";
+    stop_names[1] = "Exit2-DR";
+    stop_names[2] = "Update-DR";
+    gaps[0]       = 50;
+    gaps[1]       = 275;
+    gaps[2]       = 500;
+    for (int stop = 0; stop < 3; stop++) begin
+      what = $sformatf("start with tck stopped in %s", stop_names[stop]);
+      if (tap_instruction != IR_BIST_CTRL) begin
+        tap_ir(IR_BIST_CTRL);
+      end
+
+      // start scanned, tck stopped low with TMS set for the next edge
+      u_jtag.scan_dr({124'h0, 4'b0001}, 4, captured);
+      if (stop == 1) begin
+        u_jtag.clock_bit(1'b0, 1'b0, unused);
+        u_jtag.clock_bit(1'b1, 1'b0, unused);
+      end
+      if (stop == 2) begin
+        u_jtag.update_dr();
+      end
+      u_jtag.tms = stop != 2;
+
+      // pulse while tck is stopped
+      fabric_reset(4);
+      repeat (gaps[stop]) @(posedge clk);
+      after_fabric_reset();
+
+      // update edge and Run-Test/Idle
+      if (stop != 2) begin
+        u_jtag.clock_bit(1'b1, 1'b0, unused);
+      end
+      fork
+        u_jtag.clock_bit(1'b0, 1'b0, unused);
+        begin
+          @(posedge tck);
+          repeat (20) @(posedge clk);
+          ahb_read(ADDR_BIST_STATUS, early_status);
+        end
+      join
+
+      // poll, then no run for an aborted command
+      tap_poll(status);
+      repeat (40) @(posedge clk);
+      ahb_read(ADDR_BIST_STATUS, late_status);
+      ran = early_status != 32'h0 || late_status != 32'h0;
+      if (status !== 4'b0100) begin
+        fail($sformatf("%s: BIST_CTRL %b, expected aborted", what, status));
+      end
+      if (status[2] && ran) begin
+        fail($sformatf("%s: aborted, but BIST ran (BIST_STATUS %h, then %h)", what, early_status, late_status));
+      end
+      if (status === 4'b0100 && !ran) begin
+        $display("resets: %s aborted, no BIST run", what);
+      end
+      if (late_status[0]) begin
+        wait_bist_done(what);
+      end
+
+      // start sent again
+      tap_command(4'b0001, status);
+      ahb_read(ADDR_BIST_STATUS, data);
+      if (status !== 4'b0010 || !data[0]) begin
+        fail($sformatf("%s: start sent again gave BIST_CTRL %b, BIST_STATUS %h", what, status, data));
+      end
+      bist_window = 1'b1;
+      wait_bist_done($sformatf("%s, sent again", what));
+      bist_window = 1'b0;
+      check_bist_pass($sformatf("%s, sent again", what));
     end
   endtask
 
