@@ -397,7 +397,22 @@ test or run that covers it. Bench runs are named by their plusargs
      - ``tb/unit/tap_run.sh``: a start left in Exit1-DR, Exit2-DR or
        Update-DR across the pulse, nine cases, and the start at the n-th
        edge after a stopped-tck pulse; 11 failing checks before the mend
-       (status 0100 with one run), 1,648,079 passing after
+       (status 0100 with one run), 1,648,079 passing after. ``resets``:
+       the three stop states and the edges after a stopped-tck pulse, 5
+       errors before the mend (``BIST_STATUS`` 00000001), passing after,
+       and in S-M1r on the final netlist
+   * - R6-2
+     - The rtl check of the sign-off command fails on every database of
+       run M1 after scan insertion, with registers of the same name on
+       both sides left without a partner, while it passes M1's database
+       before scan insertion and C6's scan-inserted placement with the
+       same configuration.
+     - medium
+     - None found. The item stands in ``signoff/pending`` as a fault of
+       the command, and equiv (final netlist against synthesis), gatesim,
+       the check before scan, and the scan shift and BIST simulations on
+       the final netlist stand in.
+     - Runs T-M1b to T-M1g and T-C6p, ``runs/r26_m1_reset_busy.rst``
 
 2 Review of the architecture changes
 ====================================
@@ -442,5 +457,6 @@ had left open, and restated where a reader had to guess.
 =======================
 
 Row R6-1 is a fault of the delivered release 1.3 and its mend, with the
-tests that failed before the mend. The reset sections of the
+tests that failed before the mend. Row R6-2 is the open rtl check of
+release 1.4. The reset sections of the
 specification and the interface were restated for the mended crossing.

@@ -17,14 +17,14 @@ is one flat ASAP7 block, ``tenaya_dls``, on the 1.1 GHz fabric clock
 Ports, registers and the TAP are specified in the interface document; this
 document gives the function, the structure and the physical plan.
 
-This document describes releases 1.2 and 1.3, which share their RTL and
-are built by the full flow from it; release 1.3 differs only in its
-sign-off configuration. Against release 1.0 they add the ``CLIPPED``
-register (section 3.6), show a start to the read that follows its write
-(interface specification, section 3.5) and take the fabric reset on the
-TAP side through one synchronizer (section 4.3). Release 1.1 added
-``CLIPPED`` alone, as an ECO on the routed database of release 1.0
-(section 10).
+This document describes release 1.4, which is built by the full flow
+from its RTL. Against release 1.0 it adds the ``CLIPPED`` register
+(section 3.6), shows a start to the read that follows its write
+(interface specification, section 3.5), takes the fabric reset on the
+TAP side through one synchronizer, and takes no TAP request on the
+``clk`` side while the TAP side's reset busy flag is high (section 4.3).
+Releases 1.2 and 1.3 had all but the flag. Release 1.1 added ``CLIPPED``
+alone, as an ECO on the routed database of release 1.0 (section 10).
 
 1.1 Frame schedule
 ------------------
@@ -758,7 +758,7 @@ columns or rows of bumps on each arm: 11 VDD and 10 VSS bumps at S =
 10 ECO of release 1.1
 =====================
 
-Releases 1.2 and 1.3 are built by the full flow from RTL that holds the
+Releases 1.2 to 1.4 are built by the full flow from RTL that holds the
 change, so this ECO is not part of the build. Its patches in ``eco/``, its stages in
 ``flow/eco.mk`` and ``flow/eco1_*``, and its configuration
 ``signoff/tenaya_dls_eco1.toml`` stay in the tree and run at commit

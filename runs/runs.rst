@@ -686,3 +686,163 @@ and end caps.
      - 0
      - n/a
      - ``r25_rtl_check_release.rst``
+   * - M0
+     - trial of the settled flag (commit 6d87fd6), stopped at global route: crossings fail on its clock-tree database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - M1
+     - ``make signoff`` from a fresh clone of commit 6509ccc (reset busy flag): final database
+     - 93,540
+     - +2.5 (extracted)
+     - 0
+     - +2.2 (FF, extracted)
+     - 0
+     - 0
+     - 11,441
+     - ``r26_m1_reset_busy.rst``
+   * - V-M1
+     - views of M1: models within 0.002 ps of flat timing
+     - n/a
+     - +2.5 (flat, SS)
+     - 0
+     - +2.3 (flat, FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - S-M1
+     - sign-off of M1 in ``make signoff`` (bench of commit 6509ccc): 26 groups pass, rtl fails
+     - 93,540
+     - +2.5 (sign-off, SS)
+     - 0
+     - +2.3 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1b
+     - rtl alone on M1's power-grid database, before scan insertion: passes, 7 of 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1c
+     - rtl alone on M1's placed database: fails, 4,070 registers, 14 outputs, 30 macro inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1d
+     - rtl alone on M1's clock-tree database: fails as T-M1c
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1e
+     - rtl alone on M1's final database: fails, 4,065 registers, 14 outputs, 30 macro inputs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1f
+     - rtl alone on M1's placed database without the busy chain's scan muxes: fails as T-M1c
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1g
+     - rtl alone on M1's final database, [[retimed]] also naming seven wire-named groups: fails as T-M1e
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1h
+     - rtl alone on M1's power-grid database with the flops swapped to scan flops, chains not stitched: fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1i
+     - as T-M1h, the flops of u_fs left plain: passes, 7 of 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1j
+     - as T-M1h, the flops of u_fs's submodules left plain: fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1k
+     - as T-M1h, the 124 flops of u_fs itself left plain: passes, 7 of 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-C6p
+     - rtl alone on C6's placed database at commit b2ecb2b: passes, 7 of 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - S-M1r
+     - sign-off of M1 at commit fe22d18 with ``--record``, rtl pending (tool): **SIGNOFF OPEN**, 27 groups pass, rtl open
+     - 93,540
+     - +2.5 (sign-off, SS)
+     - 0
+     - +2.3 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r26_m1_reset_busy.rst``

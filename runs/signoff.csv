@@ -5,19 +5,19 @@ tenaya_dls,bench_front_row_cycles,3843
 tenaya_dls,bench_peak_from_ns,1808.45
 tenaya_dls,bench_peak_to_ns,41249.1
 tenaya_dls,bench_row_cycles,482
-tenaya_dls,cell_area_um2,12397
+tenaya_dls,cell_area_um2,12474.2
 tenaya_dls,core_area_um2,62915.7
 tenaya_dls,die_area_um2,63202
-tenaya_dls,excepted_endpoints,876
+tenaya_dls,excepted_endpoints,898
 tenaya_dls,exceptions,28
-tenaya_dls,hold_slack_ns,0.003741
+tenaya_dls,hold_slack_ns,0.002307
 tenaya_dls,max_delays_ns,20.909
 tenaya_dls,period_ns,0.909
-tenaya_dls,power_mw,120.669
-tenaya_dls,setup_slack_ns,0.005379
-tenaya_dls,synth_cells,80273
-tenaya_dls,timed_endpoints,96104
-tenaya_dls,wire_length_um,549797
+tenaya_dls,power_mw,120.884
+tenaya_dls,setup_slack_ns,0.002522
+tenaya_dls,synth_cells,80519
+tenaya_dls,timed_endpoints,96149
+tenaya_dls,wire_length_um,554020
 tenaya_dls_eco1,bench_bist_cycles,2567
 tenaya_dls_eco1,bench_front_latency,6
 tenaya_dls_eco1,bench_front_row_cycles,3843

@@ -10,14 +10,39 @@ SRAM macros, scan, memory BIST and an IEEE 1149.1 TAP. Since release 1.0
 it has the read-only register `CLIPPED`, the number of rear points that
 clipped in the last correcting pass of a run, shows a start written to
 `CTRL` to the read that follows the write, and takes the fabric reset on
-the TAP side of the clock crossing through one synchronizer. It is built
-by the full flow from its RTL.
+the TAP side of the clock crossing through one synchronizer. Since
+release 1.4 the `clk` side takes no TAP request while the TAP side's
+reset busy flag is high, so BIST never runs for a command reported as
+aborted. It is built by the full flow from its RTL.
 
-![Layout of run C6: the ten SRAM macros (u_ls line stores, u_ds delay stores, u_bs blur rows, u_ss statistics row), standard cells coloured by unit, and the notch](runs/layout.png)
+![Layout of run M1: the ten SRAM macros (u_ls line stores, u_ds delay stores, u_bs blur rows, u_ss statistics row), standard cells coloured by unit, and the notch](runs/layout.png)
 
 ## Releases
 
-**Release 1.3** is commit a2ed6d5, and it is signed off. Its RTL,
+**Release 1.4** is this commit, and it is not signed off: every
+group of the sign-off command passes except the rtl check, which stands
+in `signoff/pending` as a fault of the command. Its RTL adds the reset
+busy flag of the TAP side (specification 4.3, interface 5.1, review row
+R6-1). A start updated at the first or second `tck` edge after an
+`rst_n` pulse during which `tck` was stopped had started BIST and been
+reported as aborted. One `make signoff` from a fresh clone of commit
+6509ccc, whose RTL, constraints and flow are this commit's, into an
+empty build folder (run M1, 1 hour 59 minutes) built it, with no ECO (`runs/r26_m1_reset_busy.rst`). Its sign-off run S-M1r
+at commit fe22d18, whose files differ from this commit's only in the
+documents and run records, gives **SIGNOFF OPEN**: 27 groups pass, the
+lock among them, and the rtl check is open. The rtl check proves M1's
+database before scan insertion equal to the RTL (7 of 7) and fails on
+every database after it, although the same configuration passes C6's
+scan-inserted placement and equiv proves M1's final netlist equal to
+its synthesized netlist. equiv, gatesim, the rtl check before scan, and
+the scan shift and BIST simulations on the final netlist stand in for
+it. The tenaya_dls rows of `runs/signoff.csv` hold the figures of
+S-M1r. Every project check passes on M1: scan 16 of 16 chains, BIST 82
+of 82 runs, four-state, floorplan, SLVT 0.24%, and the reset fan-out
+check on the sources.
+
+**Release 1.3** is commit a2ed6d5, and it is signed off, with the TAP
+fault of row R6-1 in its RTL. Its RTL,
 constraints and flow are those of release 1.2. Its sign-off
 configuration names under [[retimed]] every RTL register that synthesis
 merges into an equal register or replaces by a constant, which release
@@ -30,13 +55,8 @@ release run R-G1 (`signoff run signoff/tenaya_dls.toml --release`) at
 this commit on G1's build gives **SIGNOFF PASS** with all 29 applicable
 groups passing, the lock among them. G1's final netlist and DEF equal
 those of C6, the database of release 1.2, byte for byte, and the release
-run R-C6 on C6 at commit b2ecb2b passes as well. Later commits edit only
-the README, the review table and the run records. The tenaya_dls rows
-of `runs/signoff.csv` hold the figures of S-G1, and its tenaya_dls_eco1
-rows those of release 1.1's last sign-off run (S-E8r). Every project
-check passes on G1: scan 16 of 16 chains, BIST 82 of 82 runs,
-four-state, floorplan, SLVT 0.28%; the reset fan-out check runs on the
-sources in CI.
+run R-C6 on C6 at commit b2ecb2b passes as well
+(`runs/r25_rtl_check_release.rst`).
 
 **Release 1.2** (commit f3efc13) is not signed off. Run C6 built its
 database (`runs/r24_c6_release.rst`), and its sign-off runs left the rtl
@@ -47,10 +67,13 @@ check open, listed as a fault of the command, which was the incomplete
 routed database of release 1.0, and is not signed off: its sign-off runs
 left the rtl check open, and its held-net route needed six rounds
 (`runs/r22_eco1_clipped.rst`, `runs/r23_eco1_held_route.rst`). Releases
-1.2 and 1.3 need no ECO, so the ECO's patches (`eco/`), stages (`flow/eco.mk`,
+1.2 to 1.4 need no ECO, so the ECO's patches (`eco/`), stages (`flow/eco.mk`,
 `flow/eco1_*`) and configuration (`signoff/tenaya_dls_eco1.toml`) are
 outside the build and CI. They run at commit b096e66, whose RTL is that
 of release 1.0.
+
+The tenaya_dls_eco1 rows of `runs/signoff.csv` hold the figures of
+release 1.1's last sign-off run (S-E8r).
 
 **Release 1.0** is commit b75317b. Run C5 built it with one `make
 signoff` from a fresh clone into an empty build folder, and S-C5 gives
@@ -60,35 +83,34 @@ signoff` from a fresh clone into an empty build folder, and S-C5 gives
 ## Targets and results
 
 The table below gives each target of the specification against the
-figures of release 1.0 (run C5, its sign-off run S-C5) and of release
-1.3 (run C6 and its release run R-C6; the clean build G1 and its
-sign-off run S-G1 give the same figures, which are in
-`runs/signoff.csv`).
+figures of release 1.3 (run C6 and its release run R-C6) and of release
+1.4 (run M1 and its sign-off run S-M1r, which repeats the figures of
+S-M1).
 
-| Target | Limit | 1.0 | 1.3 |
+| Target | Limit | 1.3 | 1.4 |
 |---|---|---|---|
-| Setup at SS, every mode | met | WNS +19.2 ps (func, bist), +632 ps (shift, capture), S-C5 | WNS +5.4 ps (func, bist), +616 ps (shift, capture), R-C6 |
-| Hold at SS, TT and FF, every mode | met | WNS +7.0 ps (FF), +15.6 ps (TT), +28.0 ps (SS), S-C5 | WNS +3.7 ps (FF), +16.9 ps (TT), +19.7 ps (SS), R-C6 |
-| Clock-pin slew at TT | at most 60 ps | 43.6 ps, S-C5 | 42.1 ps, R-C6 |
-| Port registers from the mean clock arrival | 45.5 ps | 44.4 ps, S-C5 | 38.0 ps, R-C6 |
-| Slew at SS (Liberty limit) | at most 320 ps | 0 pins over, worst 291 ps, S-C5 | 0 pins over, R-C6 |
-| Port nets over 100 um | none (specification 7) | 0 of 1,064, C5 | 0 of 1,066, C6 |
-| Static IR drop at the peak workload | 2.4% per rail | 1.64% (VSS), 1.47% (VDD), S-C5, over the whole workload run (97.1 mW) | 1.75% (VSS), 1.70% (VDD), R-C6, over the peak window (120.7 mW) |
-| DRC, LVS, router | clean | clean, S-C5 | clean, R-C6 |
-| Equivalence, final netlist to synthesis | proved | every register and output, S-C5 | every register and output, R-C6 |
-| Equivalence, final netlist to RTL | proved | 257 of 257 outputs, 11,374 of 11,548 registers proved, the rest by 20,000 random cycles, S-C5 | 257 of 257 outputs, 1,326 of 1,326 macro inputs, 11,420 of 11,596 registers proved, the rest by 20,000 random cycles, R-C6 |
-| Rear row at W = 960 (`row_cycles`) | at most 485 cycles | 482 | 482, R-C6 |
-| Front row at 3840 (`front_row_cycles`) | at most 3,878 cycles | 3,843 | 3,843, R-C6 |
-| Front latency (`front_latency`) | at most 13 cycles | 6 | 6, R-C6 |
-| BIST run (`bist_cycles`) | at most 2,999 cycles | 2,567 | 2,567, R-C6 |
-| BIST on the final netlist, each macro corrupted | reported at the right address | 82 of 82 runs, C5 | 82 of 82 runs, C6 |
-| Scan shift on the final netlist | every chain flushes | 16 of 16 chains, C5 | 16 of 16 chains, C6 |
-| Utilization of the L | 52% at placement | 52.40% placed, C5 | 52.51% placed, C6 |
-| SLVT share | at most 32% | 0.34% placed, C5 | 0.28% placed, C6 |
-| Scan chains | 16, lengths within one flop | 16 chains of 701 to 702, C5 | 16 chains of 704 to 705, C6 |
-| Coverage of lines and branches | 90% | 99.8% and 97.8%, S-C5 | 99.9% and 98.5%, R-C6 |
-| Mutants caught | locked bars | 93.3% of all, 95.0% in control logic, S-C5 | 93.3% of all, 95.0% in control logic, R-C6 |
-| Instances | about 48,000 (estimate) | 92,620 cells and 5,436 taps routed, C5 | 92,832 cells and 5,436 taps routed, C6 |
+| Setup at SS, every mode | met | WNS +5.4 ps (func, bist), +616 ps (shift, capture), R-C6 | WNS +2.5 ps (func, bist), +454 ps (shift, capture), S-M1r |
+| Hold at SS, TT and FF, every mode | met | WNS +3.7 ps (FF), +16.9 ps (TT), +19.7 ps (SS), R-C6 | WNS +2.3 ps (FF), +11.1 ps (TT), +14.0 ps (SS), S-M1r |
+| Clock-pin slew at TT | at most 60 ps | 42.1 ps, R-C6 | 36.9 ps, S-M1r |
+| Port registers from the mean clock arrival | 45.5 ps | 38.0 ps, R-C6 | 36.4 ps, S-M1r |
+| Slew at SS (Liberty limit) | at most 320 ps | 0 pins over, R-C6 | 0 pins over, worst 308 ps, S-M1r |
+| Port nets over 100 um | none (specification 7) | 0 of 1,066, C6 | 0 of 1,066, M1 |
+| Static IR drop at the peak workload | 2.4% per rail | 1.75% (VSS), 1.70% (VDD), R-C6, over the peak window (120.7 mW) | 1.77% (VSS), 1.65% (VDD), S-M1r, over the peak window (120.9 mW) |
+| DRC, LVS, router | clean | clean, R-C6 | clean, S-M1r |
+| Equivalence, final netlist to synthesis | proved | every register and output, R-C6 | every register and output, S-M1r |
+| Equivalence, final netlist to RTL | proved | 257 of 257 outputs, 1,326 of 1,326 macro inputs, 11,420 of 11,596 registers proved, the rest by 20,000 random cycles, R-C6 | open (fault of the command): fails on every scan-inserted database of M1; before scan insertion 257 of 257 outputs, 1,326 of 1,326 macro inputs, 11,423 of 11,599 registers proved, the rest by 20,000 random cycles, T-M1b |
+| Rear row at W = 960 (`row_cycles`) | at most 485 cycles | 482, R-C6 | 482, S-M1r |
+| Front row at 3840 (`front_row_cycles`) | at most 3,878 cycles | 3,843, R-C6 | 3,843, S-M1r |
+| Front latency (`front_latency`) | at most 13 cycles | 6, R-C6 | 6, S-M1r |
+| BIST run (`bist_cycles`) | at most 2,999 cycles | 2,567, R-C6 | 2,567, S-M1r |
+| BIST on the final netlist, each macro corrupted | reported at the right address | 82 of 82 runs, C6 | 82 of 82 runs, M1 |
+| Scan shift on the final netlist | every chain flushes | 16 of 16 chains, C6 | 16 of 16 chains, M1 |
+| Utilization of the L | 52% at placement | 52.51% placed, C6 | 52.59% placed, M1 |
+| SLVT share | at most 32% | 0.28% placed, C6 | 0.24% placed, M1 |
+| Scan chains | 16, lengths within one flop | 16 chains of 704 to 705, C6 | 16 chains of 705, M1 |
+| Coverage of lines and branches | 90% | 99.9% and 98.5%, R-C6 | 99.9% and 98.5%, S-M1r |
+| Mutants caught | locked bars | 93.3% of all, 95.0% in control logic, R-C6 | 93.3% of all, 95.0% in control logic, S-M1r |
+| Instances | about 48,000 (estimate) | 92,832 cells and 5,436 taps routed, C6 | 93,540 cells and 5,436 taps routed, M1 |
 
 The instance count is far over the estimate. The rear-row goal needs
 LANES = 2, the products of the filters and the front solver cost more
@@ -101,9 +123,11 @@ The RTL was frozen at commit a5c4e83, which took the TAP start bit out
 of the test reset (review row R3-1). From then on an RTL change needs a
 reason from a report, a review or a failing test. Since then the RTL has
 taken the `CLIPPED` register, the start shown to the next read (a read
-right after a start returned the previous run's status) and the TAP
+right after a start returned the previous run's status), the TAP
 side's single reset synchronizer (its registers could each take an
-`rst_n` fall at a different `tck` edge). At freeze the L was sized from
+`rst_n` fall at a different `tck` edge) and the TAP side's reset busy
+flag (a start updated just after an `rst_n` pulse with `tck` stopped ran
+BIST and was reported as aborted). At freeze the L was sized from
 the placed database of run P7 for 52% utilization: W = H = 251.4 um, a
 bounding box of 63,202 um2 (the die-area goal of the limits), an L of
 47,402 um2 and an L core of 47,130 um2 (specification 9.1,
@@ -119,16 +143,23 @@ versions, synthesis, floorplan, power grid on a 50 um bump checkerboard,
 scan insertion, placement, clock trees, routing on M2 to M7, the ECO
 stage's threshold swaps, the final netlist, SPEF and GDS, the hand-off
 views with bounded timing models and their read-back, the project's
-own checks, and sign-off: SIGNOFF PASS in the release run R-G1.
+own checks, and every group of the sign-off command but the rtl check.
 
-Open in release 1.3 (`runs/r24_c6_release.rst`,
-`runs/r25_rtl_check_release.rst`):
+Open in release 1.4 (`runs/r26_m1_reset_busy.rst`):
 
+- The rtl check of the sign-off command fails on every scan-inserted
+  database of M1 and passes on the one before scan insertion, so the
+  release is not signed off. The row in `signoff/pending` gives the
+  runs, and equiv, gatesim, the check before scan, and the scan shift
+  and BIST simulations on the final netlist stand in. What keeps the
+  check from pairing registers of the same name after scan insertion
+  was not found.
 - The [[retimed]] list of the sign-off configuration names the RTL
-  registers that synthesis removes, as found on C6. A change of the RTL
-  or of synthesis that merges other registers fails the rtl check until
-  the list is renewed from the check's list of points without a partner.
-- Setup at SS has +5.4 ps and hold at FF +3.7 ps, thinner than C5's.
+  registers that synthesis removes, as found on C6, and serves M1's
+  synthesis unchanged (run T-M1b). A change of the RTL or of synthesis
+  that merges other registers fails the rtl check until the list is
+  renewed from the check's list of points without a partner.
+- Setup at SS has +2.5 ps and hold at FF +2.3 ps, thinner than C6's.
 - Of `make unit` (about 18 minutes, 16 of them in the engine's bench),
   CI runs only the register and TAP benches (`make unit-ci`). `tap_gate_tb` drives `rst_n` pulses of 5 ns while `tck`
   runs, shorter than the minimum of interface 5.1; it models the TAP side
@@ -138,9 +169,9 @@ Open in release 1.3 (`runs/r24_c6_release.rst`,
   `bist_ctrl`. `regs_tb` checks the two against each other only through
   its own stand-ins for those units, and the top-level bench through the
   full block.
-- A command updated at the first or second `tck` edge after an `rst_n`
-  pulse during which `tck` was stopped can start BIST and still be
-  reported as aborted (interface 5.1).
+- The reset busy flag is checked in the RTL benches and the netlist
+  runs of the top-level bench, and not on gates with delays:
+  `tap_gate_tb` models the TAP side alone and does not read the flag.
 - Mutants 29, 30 and 108 survive the draw. 108 is the fault that the
   earlier draw numbered 109, and `runs/r07_mutants.rst` argues that each
   changes no output.
@@ -154,27 +185,29 @@ Open in release 1.3 (`runs/r24_c6_release.rst`,
 - SRAM timing and power: the fakeram macros have one typical view, used
   at every corner with a 10% derate, so every path through a macro, the
   macros' power and the IR drop are estimates.
-- RTL equivalence, in part: in R-C6, 176 of the rtl check's 36,089
-  compare points lie behind registers that synthesis removes and rest on
-  64 random runs of 20,000 cycles, and 81 of them never changed in those
-  runs, so no run exercised them.
+- RTL equivalence, in part: on M1's database before scan insertion
+  (T-M1b), 176 of the rtl check's 36,104 compare points lie behind
+  registers that synthesis removes and rest on 64 random runs of 20,000
+  cycles, and 82 of them never changed in those runs, so no run
+  exercised them. The scan-inserted databases are compared with it only
+  through equiv.
 - Metastability: no simulation models it. The TAP side's reset
   synchronizer is checked on gates with delays (`tb/unit/tap_gate_run.sh`),
   where each flop samples its input exactly at the edge.
 - DRC: the deck ran on 136 of the die's 676 windows, and markers of
-  the 16 rules that stock blocks also break are not judged (R-C6).
+  the 16 rules that stock blocks also break are not judged (S-M1r).
 - Scan: no ATPG was run, so there are no patterns and no fault coverage.
 - Timing models: they cover the functional mode only, and they match
   flat timing in the environment of the constraints (their drivers,
   loads and 5% derates), where every figure of every port agrees within
-  0.002 ps at SS, TT and FF (run V-C6, `runs/r24_c6_release.rst`).
+  0.002 ps at SS, TT and FF (run V-M1, `runs/r26_m1_reset_busy.rst`).
   A parent with other drivers or derates was not tried.
 
 ## Hand-off views
 
 `make views` writes the views of the routed block into `build/views/`
 from `build/route/final.odb` and the files of the same run, and reads
-the constraints and views back. In run V-C6, the views of C6, every figure
+the constraints and views back. In run V-M1, the views of M1, every figure
 of the timing models lies within 0.002 ps of flat timing at SS, TT and FF
 (2,068 figures of 517 ports a corner). `doc/integration.rst` is their
 datasheet for chip integration.
@@ -207,7 +240,7 @@ command's `sdc.tcl` and expect `::clock_tree_built` set to 1 with
 propagated clocks. The stand-alone constraints need neither: each budget
 is resolved against the clock port with the reference register's
 latency at its corner, and each exception keeps its reason. Read back on
-the netlist and SPEF, they give the worst setup and hold of S-C6 in
+the netlist and SPEF, they give the worst setup and hold of S-M1 in
 every mode at SS and FF.
 
 ## Layout of the repository
@@ -248,8 +281,8 @@ register and TAP unit benches (`make unit-ci`), runs `signoff run
 signoff/tenaya_dls.toml --only lock,design,bench,mutants,coverage`,
 synthesizes and places the block, runs the floorplan, supply and SLVT
 checks on the placed database, and runs `signoff run --early` on it.
-`.ci/run` took 12 min 56 s on 8 threads from a fresh clone of commit
-b2ecb2b, beside the views of run G1.
+`.ci/run` took 16 min 43 s on 8 threads from a fresh clone of commit
+fe22d18, with an empty home folder, beside the sign-off run S-M1r.
 
 `make signoff` rebuilds every result from the committed files: synthesis,
 floorplan, power grid, placement, clock tree, global and detailed route,
@@ -257,17 +290,17 @@ the ECO stage on the routed database, finish (final database, netlist,
 SPEF, GDS), the hand-off views with their read-back, the floorplan
 picture, the project's own checks (four-state reset run, floorplan and
 SLVT checks, scan shift and BIST simulations on the final netlist), and
-the full sign-off run, whose figures go to `runs/signoff.csv`. Run G1
-took 1 hour 56 minutes on 8 threads: 63 minutes from synthesis to the
-final database, 40 of them in detailed routing, 19 for the views and the
-project's checks, and 33 for the sign-off run. Detailed routing needs
+the full sign-off run, whose figures go to `runs/signoff.csv`. Run M1
+took 1 hour 59 minutes on 8 threads: 67 minutes from synthesis to the
+final database, 41 of them in detailed routing, 23 for the views and the
+project's checks, and 29 for the sign-off run. Detailed routing needs
 about 29 GB of memory, so it must not share the machine with another
-route; in G1 it shared it with a sign-off run of 8 GB.
+route.
 
 The ECO stage (`make eco`) extracts the routed database. A late port
 register or a hold miss under 2 ps on a path with setup to spare is
 mended by threshold swaps of single cells, with no wire changed (run
-C6: nine leaf buffers of the engine's DMA input registers). It repairs
+M1: seven leaf buffers of the engine's DMA input registers). It repairs
 slew, capacitance, setup and hold otherwise, and then reroutes the
 touched nets, and routes every wire again on its guides when that route
 grows past 50,000 markers, which adds about 50 minutes
