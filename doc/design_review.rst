@@ -412,7 +412,9 @@ test or run that covers it. Bench runs are named by their plusargs
        the command, and equiv (final netlist against synthesis), gatesim,
        the check before scan, and the scan shift and BIST simulations on
        the final netlist stand in.
-     - Runs T-M1b to T-M1g and T-C6p, ``runs/r26_m1_reset_busy.rst``
+     - Runs T-M1b to T-M1p and T-C6p, ``runs/r26_m1_reset_busy.rst``:
+       it passes once the 20 flops of ``u_fs.beat_row`` and
+       ``u_fs.beat_column`` stay plain flops
 
 2 Review of the architecture changes
 ====================================

@@ -169,8 +169,8 @@ are those of C6 within 0.2 mW and 0.05 points.
 5 The rtl check on M1
 =====================
 
-The rtl check was run alone on M1's databases, each with the
-configuration of commit 6509ccc and ``-j 4``:
+The rtl check was run alone on M1's databases with the [[retimed]]
+list of commit 6509ccc, and on C6's placement at commit b2ecb2b:
 
 =======  ======================================  ===================================
 Run      Database                                rtl
@@ -194,6 +194,17 @@ T-M1j    as T-M1h, the flops of ``u_fs``'s       FAIL, 4,071 registers
          submodules not swapped
 T-M1k    as T-M1h, the 124 flops of ``u_fs``     PASS, 7 of 7, 623 s
          itself not swapped
+T-M1l    as T-M1h, 69 of them not swapped: the   PASS, 7 of 7, 562 s
+         beat, generator and pixel counters
+T-M1m    as T-M1h, the other 55 not swapped      FAIL
+T-M1n    as T-M1h, ``generator_x``,              FAIL
+         ``generator_y`` and ``generator_on``
+         not swapped
+T-M1o    as T-M1h, ``pixel_x`` and ``pixel_y``   FAIL
+         not swapped
+T-M1p    as T-M1h, the 20 flops of               PASS, 7 of 7, 621 s
+         ``beat_row`` and ``beat_column`` not
+         swapped
 T-C6p    C6's placement (``place.odb``), scan    PASS, 7 of 7, 542 s
          inserted, release 1.3 configuration
 =======  ======================================  ===================================
@@ -210,17 +221,21 @@ register by register, with ``scan_en`` and ``scan_mode`` at 0, and with
 them at 0 the scan flops and muxes change no function. T-M1f and T-M1g
 rule out the busy chain's scan muxes and the wire-named groups, and
 T-C6p shows the same list passing on C6's scan-inserted placement.
-T-M1h to T-M1k took the power grid's database and swapped its flops to
+T-M1h to T-M1p took the power grid's database and swapped its flops to
 scan flops with ``scan_swap_flops`` of ``flow/scan.tcl``, as placement
 does, without stitching the chains. The swap alone brings the failure,
-and the check passes when the 124 flops of ``u_fs`` itself (its state,
-counters and row registers) stay plain flops, with every other flop
-swapped. With those flops as ``SDFHx1`` cells, whose scan input reads
-the flop's own output until the chains are stitched and whose enable is
-held at 0, the function is that of the plain flops. Why the check then
-loses its partners was not found. The item stands in ``signoff/pending`` as a fault of the
-command, and equiv, gatesim, T-M1b and the scan shift and BIST
-simulations on the final netlist stand in for it.
+and the check passes as soon as the 20 flops of ``u_fs.beat_row`` and
+``u_fs.beat_column`` stay plain flops, with every other flop swapped
+(T-M1p). Their next states read the [[retimed]] register
+``u_fs.last_column``, and in the passing runs they rest on the random
+runs, in which most of their bits never change. As ``SDFHx1``
+cells, whose scan input reads the flop's own output until the chains
+are stitched and whose enable is held at 0, they have the function of
+the plain flops, and the RTL of ``u_fs`` is the same as in C6. Why the
+check then loses its partners across the block was not found. The item
+stands in ``signoff/pending`` as a fault of the command, and equiv,
+gatesim, T-M1b and the scan shift and BIST simulations on the final
+netlist stand in for it.
 
 6 Sign-off run S-M1r
 ====================

@@ -826,6 +826,56 @@ and end caps.
      - n/a
      - n/a
      - ``r26_m1_reset_busy.rst``
+   * - T-M1l
+     - as T-M1h, u_fs's beat, generator and pixel counters left plain: passes, 7 of 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1m
+     - as T-M1h, u_fs's other 55 flops left plain: fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1n
+     - as T-M1h, u_fs's generator counters left plain: fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1o
+     - as T-M1h, u_fs's pixel counters left plain: fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1p
+     - as T-M1h, the 20 flops of u_fs.beat_row and u_fs.beat_column left plain: passes, 7 of 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
    * - T-C6p
      - rtl alone on C6's placed database at commit b2ecb2b: passes, 7 of 7
      - n/a

@@ -151,9 +151,11 @@ Open in release 1.4 (`runs/r26_m1_reset_busy.rst`):
   database of M1 and passes on the one before scan insertion, so the
   release is not signed off. The row in `signoff/pending` gives the
   runs, and equiv, gatesim, the check before scan, and the scan shift
-  and BIST simulations on the final netlist stand in. What keeps the
-  check from pairing registers of the same name after scan insertion
-  was not found.
+  and BIST simulations on the final netlist stand in. On the database
+  before scan insertion the check passes with every flop swapped to a
+  scan flop except the 20 of `u_fs.beat_row` and `u_fs.beat_column`,
+  and fails with those swapped too. What in the command keeps it from
+  pairing registers of the same name then was not found.
 - The [[retimed]] list of the sign-off configuration names the RTL
   registers that synthesis removes, as found on C6, and serves M1's
   synthesis unchanged (run T-M1b). A change of the RTL or of synthesis
