@@ -19,19 +19,20 @@ aborted. It is built by the full flow from its RTL.
 
 ## Releases
 
-**Release 1.4** is this commit, and it is not signed off: every
+**Release 1.4** is commit ef4da99, and it is not signed off: every
 group of the sign-off command passes except the rtl check, which stands
 in `signoff/pending` as a fault of the command. Its RTL adds the reset
 busy flag of the TAP side (specification 4.3, interface 5.1, review row
 R6-1). A start updated at the first or second `tck` edge after an
 `rst_n` pulse during which `tck` was stopped had started BIST and been
 reported as aborted. One `make signoff` from a fresh clone of commit
-6509ccc, whose RTL, constraints and flow are this commit's, into an
-empty build folder (run M1, 1 hour 59 minutes) built it, with no ECO (`runs/r26_m1_reset_busy.rst`). Its sign-off run S-M1r
-at commit fe22d18, whose files differ from this commit's only in the
+6509ccc, whose RTL, constraints and flow are release 1.4's, into an
+empty build folder (run M1, 1 hour 59 minutes) built it, with no ECO
+(`runs/r26_m1_reset_busy.rst`). Its sign-off run S-M1r
+at commit fe22d18, whose files differ from release 1.4's only in the
 documents and run records, gives **SIGNOFF OPEN**: 27 groups pass, the
-lock among them, and the rtl check is open. The rtl check proves M1's
-database before scan insertion equal to the RTL (7 of 7) and fails on
+lock among them, and the rtl check is open. Later commits edit only the
+README. The rtl check proves M1's database before scan insertion equal to the RTL (7 of 7) and fails on
 every database after it, although the same configuration passes C6's
 scan-inserted placement and equiv proves M1's final netlist equal to
 its synthesized netlist. equiv, gatesim, the rtl check before scan, and
