@@ -207,6 +207,15 @@ T-M1p    as T-M1h, the 20 flops of               PASS, 7 of 7, 621 s
          swapped
 T-C6p    C6's placement (``place.odb``), scan    PASS, 7 of 7, 542 s
          inserted, release 1.3 configuration
+T-M1q    final database, commit ba5701c,         FAIL, the same as T-M1e, 443 s
+         default draw
+T-M1r    as T-M1q, ``--seed 2``                  PASS, 7 of 7, 646 s
+T-M1s    as T-M1q, ``--seed 3``                  PASS, 7 of 7, 634 s
+T-M1t    power grid, only the 20 flops of        PASS, 7 of 7, 568 s
+         ``beat_row`` and ``beat_column``
+         swapped
+T-M1u    as T-M1t, their scan enables on a       PASS, 7 of 7, 559 s
+         tie-low cell
 =======  ======================================  ===================================
 
 T-M1b proves M1's synthesized logic equal to the RTL at every output,
@@ -232,10 +241,23 @@ runs, in which most of their bits never change. As ``SDFHx1``
 cells, whose scan input reads the flop's own output until the chains
 are stitched and whose enable is held at 0, they have the function of
 the plain flops, and the RTL of ``u_fs`` is the same as in C6. Why the
-check then loses its partners across the block was not found. The item
-stands in ``signoff/pending`` as a fault of the command, and equiv,
-gatesim, T-M1b and the scan shift and BIST simulations on the final
-netlist stand in for it.
+check then loses its partners across the block was not found.
+
+T-M1q to T-M1u were run with the same signoff 1.6d. The default draw
+still fails on the final database (T-M1q), while two other draws of the
+command's sampled points pass it (T-M1r, T-M1s), with 11,427 and 11,426
+register next states proved, 175 and 176 compare points on the random
+runs, and no difference in 64 random runs of 20,000 cycles. A proof
+holds whatever draw led to it, so the differences of the default draw,
+which include cones such as ``u_fs.u_front_queue.head_data`` that the
+other draws prove, come from the pairing and not from the netlist. T-M1t
+and T-M1u swapped only the 20 beat flops of the power grid's database,
+with a short scratch script that does what ``scan_swap_flops`` does for
+those flops, and both pass, so these flops alone do not bring the
+failure either. The item stands in ``signoff/pending`` as a fault of the
+command, and equiv, gatesim, T-M1b, T-M1r, T-M1s and the scan shift and
+BIST simulations on the final netlist stand in for it. A sign-off run
+takes the default draw, so the other draws sign nothing off.
 
 6 Sign-off run S-M1r
 ====================
@@ -268,8 +290,8 @@ failed`` in 16 min 43 s beside S-M1r.
 7 Open
 ======
 
-- The rtl check fails on every scan-inserted database of M1, so
-  release 1.4 is not signed off (section 5).
+- The rtl check fails on every scan-inserted database of M1 with the
+  default draw, so release 1.4 is not signed off (section 5).
 - Setup at SS has +2.5 ps and hold at FF +2.3 ps, thinner than C6's
   +5.4 and +3.7 ps.
 - The busy flag is not simulated on gates with delays:

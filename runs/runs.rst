@@ -876,6 +876,56 @@ and end caps.
      - n/a
      - n/a
      - ``r26_m1_reset_busy.rst``
+   * - T-M1q
+     - rtl alone on M1's final database at commit ba5701c, signoff 1.6d, default draw: fails as T-M1e
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1r
+     - as T-M1q with ``--seed 2``: passes, 7 of 7, 0 differences in 64 random runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1s
+     - as T-M1q with ``--seed 3``: passes, 7 of 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1t
+     - rtl alone on M1's power-grid database with only the 20 flops of u_fs.beat_row and u_fs.beat_column swapped: passes, 7 of 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
+   * - T-M1u
+     - as T-M1t, their scan enables on a tie-low cell: passes, 7 of 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r26_m1_reset_busy.rst``
    * - T-C6p
      - rtl alone on C6's placed database at commit b2ecb2b: passes, 7 of 7
      - n/a

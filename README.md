@@ -149,14 +149,13 @@ own checks, and every group of the sign-off command but the rtl check.
 Open in release 1.4 (`runs/r26_m1_reset_busy.rst`):
 
 - The rtl check of the sign-off command fails on every scan-inserted
-  database of M1 and passes on the one before scan insertion, so the
-  release is not signed off. The row in `signoff/pending` gives the
-  runs, and equiv, gatesim, the check before scan, and the scan shift
-  and BIST simulations on the final netlist stand in. On the database
-  before scan insertion the check passes with every flop swapped to a
-  scan flop except the 20 of `u_fs.beat_row` and `u_fs.beat_column`,
-  and fails with those swapped too. What in the command keeps it from
-  pairing registers of the same name then was not found.
+  database of M1 with its default draw, and passes on the one before scan
+  insertion, so the release is not signed off. On M1's final database
+  two other draws (`--seed 2`, `--seed 3`) pass it, 7 of 7, so the
+  failure lies in how the command pairs the registers, not in the
+  netlist. The row in `signoff/pending` gives the runs, and equiv,
+  gatesim, the check before scan and with the other draws, and the scan
+  shift and BIST simulations on the final netlist stand in.
 - The [[retimed]] list of the sign-off configuration names the RTL
   registers that synthesis removes, as found on C6, and serves M1's
   synthesis unchanged (run T-M1b). A change of the RTL or of synthesis
