@@ -400,7 +400,9 @@ test or run that covers it. Bench runs are named by their plusargs
        (status 0100 with one run), 1,648,079 passing after. ``resets``:
        the three stop states and the edges after a stopped-tck pulse, 5
        errors before the mend (``BIST_STATUS`` 00000001), passing after,
-       and in S-M1r on the final netlist
+       and in S-M1r on the final netlist. ``tb/unit/tap_gate_run.sh``,
+       crossing run on gates with unit delays: 288 of 1,290 trials
+       failing before the mend, all passing after
    * - R6-2
      - The rtl check of the sign-off command, with its default draw,
        fails on every database of run M1 after scan insertion, with

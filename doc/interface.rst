@@ -462,7 +462,7 @@ request and is recorded as aborted. After a pulse during which ``tck`` was
 stopped, a command updated at the first or second edge raises a request
 that is dropped and recorded as aborted at the third.
 
-No BIST run is carried out for a command that is recorded as aborted.
+No BIST run completes for a command that is recorded as aborted.
 ``rst_n`` sets a reset busy flag on the TAP side asynchronously, and the
 flag falls at the fourth ``tck`` edge after ``rst_n`` rises, or the fifth
 if ``rst_n`` rises within the recovery window of the first. That is
@@ -470,9 +470,9 @@ always a later edge than the one at which the TAP side drops a pending
 request. The ``clk`` side takes a request only while the flag is low, so
 it never acts on a request that the TAP side drops, and a command
 updated once the TAP side is out of reset is carried out and
-acknowledged. A BIST run
-that the ``clk`` side started before it entered reset is stopped by that
-reset.
+acknowledged. A BIST run that the ``clk`` side started before it
+entered reset is stopped by that reset, whether the TAP side took the
+acknowledge first or recorded the command as aborted.
 
 5.2 Test reset
 --------------

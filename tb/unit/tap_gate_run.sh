@@ -1,7 +1,7 @@
 #!/bin/sh
 # ------------------------------------------------------------------
 # tap_gate_run.sh
-# Fabric reset sweep on the gates of the TAP command side
+# Fabric reset sweeps on the TAP command crossing gates
 # ------------------------------------------------------------------
 
 set -u
@@ -13,23 +13,76 @@ mkdir -p "$out"
 cd "$root"
 
 sources="$rtl/tap_command_tck.sv $rtl/tdls_sync.sv $rtl/tdls_reset_sync_async.sv $rtl/tdls_reset_sync.sv"
+clk_sources="$rtl/tap_command_clk.sv $rtl/tdls_sync.sv"
+cross_sources="$sources $rtl/tap_command_clk.sv"
 
 # ==================================================================
-# Netlist
+# Netlists
 # ==================================================================
 
 # Flat, in Yosys generic gates. Enables become multiplexers in front of
 # plain flops, so that each register decides through its own D path.
+synthesize() {
+  top=$1
+  shift
+  yosys -q -l "$out/yosys_$top.log" -p "
+    read_slang --top $top $*;
+    hierarchy -top $top;
+    synth -flatten -top $top;
+    dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFF_PN0_ 01 -cell \$_DFF_PN1_ 01;
+    abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX;
+    opt_clean -purge;
+    write_verilog -noattr -noexpr $out/$top.v" > /dev/null 2>&1 \
+    || { tail -20 "$out/yosys_$top.log"; echo "FAIL tap_gate: synthesis of $top"; exit 1; }
+}
+
 # shellcheck disable=SC2086
-yosys -q -l "$out/yosys.log" -p "
-  read_slang --top tap_command_tck $sources;
-  hierarchy -top tap_command_tck;
-  synth -flatten -top tap_command_tck;
-  dfflegalize -cell \$_DFF_P_ 01 -cell \$_DFF_PN0_ 01 -cell \$_DFF_PN1_ 01;
-  abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX;
-  opt_clean -purge;
-  write_verilog -noattr -noexpr $out/tap_command_tck.v" > /dev/null 2>&1 \
-  || { tail -20 "$out/yosys.log"; echo "FAIL tap_gate: synthesis"; exit 1; }
+synthesize tap_command_tck $sources
+# shellcheck disable=SC2086
+synthesize tap_command_clk $clk_sources
+synthesize tdls_reset_sync "$rtl/tdls_reset_sync.sv"
+
+# The crossing bench gives each rst_n pin of the TAP side a buffer of its
+# own, so that the pins see the rise 10 to 20 ps late and apart, as after
+# placement. A rise near a tck edge can then split the flops.
+loads=$(grep -c '\.R(rst_n)' "$out/tap_command_tck.v")
+if [ "$loads" -lt 1 ]; then
+  echo "FAIL tap_gate: no rst_n pin in the tap_command_tck netlist"
+  exit 1
+fi
+awk -v loads="$loads" '
+  /\.R\(rst_n\)/ {
+    pin++
+    sub(/\.R\(rst_n\)/, ".R(rst_n_pin_" pin ")")
+  }
+  { print }
+  /^  wire rst_n;$/ {
+    for (i = 1; i <= loads; i++) {
+      printf "  wire rst_n_pin_%d;\n", i
+      printf "  \\$_BUF_ rst_n_buffer_%d (.A(rst_n), .Y(rst_n_pin_%d));\n", i, i
+    }
+  }
+' "$out/tap_command_tck.v" > "$out/tap_command_tck_skewed.v"
+if [ "$(grep -c '\.R(rst_n_pin_' "$out/tap_command_tck_skewed.v")" -ne "$loads" ] \
+  || [ "$(grep -c 'rst_n_buffer_' "$out/tap_command_tck_skewed.v")" -ne "$loads" ]; then
+  echo "FAIL tap_gate: rst_n buffers not inserted"
+  exit 1
+fi
+
+# The crossing before the reset busy flag has the port on neither side.
+tck_busy=0
+clk_busy=0
+grep -Eq '^ *output +logic +reset_busy( |,|$)' "$rtl/tap_command_tck.sv" && tck_busy=1
+grep -Eq '^ *input +logic +reset_busy( |,|$)' "$rtl/tap_command_clk.sv" && clk_busy=1
+if [ "$tck_busy" -ne "$clk_busy" ]; then
+  echo "FAIL tap_gate: reset_busy port on one side of the crossing only"
+  exit 1
+fi
+busy_define=""
+if [ "$tck_busy" -eq 0 ]; then
+  busy_define="-DRESET_BUSY_ABSENT"
+  echo "reset_busy absent on both sides, crossing bench built with RESET_BUSY_ABSENT"
+fi
 
 # ==================================================================
 # Runs
@@ -54,6 +107,30 @@ timeout 300 vvp -n "$out/gate.vvp" "$@" > "$out/gate.log" 2>&1
 echo "Gates, unit delays:"
 grep -vE "^(VCD|.*\\\$finish)" "$out/gate.log" | sed 's/^/  /'
 grep -q "^PASS" "$out/gate.log" || failed=1
+
+# ==================================================================
+# Crossing runs
+# ==================================================================
+
+# Both sides and the clk reset synchronizer, RTL with zero delay
+# shellcheck disable=SC2086
+iverilog -g2012 $busy_define -o "$out/cross_rtl.vvp" -s tap_cross_gate_tb tb/unit/tap_cross_gate_tb.sv \
+  $cross_sources > "$out/cross_rtl_build.log" 2>&1 \
+  || { cat "$out/cross_rtl_build.log"; echo "FAIL tap_gate: crossing RTL build"; exit 1; }
+timeout 300 vvp -n "$out/cross_rtl.vvp" "$@" > "$out/cross_rtl.log" 2>&1
+echo "Crossing, RTL, zero delay:"
+grep -E "^(ERROR|PASS|FAIL)" "$out/cross_rtl.log" | head -8 | sed 's/^/  /'
+grep -q "^PASS" "$out/cross_rtl.log" || failed=1
+
+# shellcheck disable=SC2086
+iverilog -g2012 $busy_define -o "$out/cross_gate.vvp" -s tap_cross_gate_tb tb/unit/gate_cells.sv \
+  "$out/tap_command_tck_skewed.v" "$out/tap_command_clk.v" "$out/tdls_reset_sync.v" \
+  tb/unit/tap_cross_gate_tb.sv > "$out/cross_gate_build.log" 2>&1 \
+  || { cat "$out/cross_gate_build.log"; echo "FAIL tap_gate: crossing gate build"; exit 1; }
+timeout 300 vvp -n "$out/cross_gate.vvp" "$@" > "$out/cross_gate.log" 2>&1
+echo "Crossing, gates, unit delays:"
+grep -vE "^(VCD|.*\\\$finish)" "$out/cross_gate.log" | sed 's/^/  /'
+grep -q "^PASS" "$out/cross_gate.log" || failed=1
 
 if [ "$failed" -ne 0 ]; then
   echo "FAIL tap_gate"

@@ -163,17 +163,19 @@ Open in release 1.4 (`runs/r26_m1_reset_busy.rst`):
   renewed from the check's list of points without a partner.
 - Setup at SS has +2.5 ps and hold at FF +2.3 ps, thinner than C6's.
 - Of `make unit` (about 18 minutes, 16 of them in the engine's bench),
-  CI runs only the register and TAP benches (`make unit-ci`). `tap_gate_tb` drives `rst_n` pulses of 5 ns while `tck`
-  runs, shorter than the minimum of interface 5.1; it models the TAP side
-  alone.
+  CI runs only the register and TAP benches (`make unit-ci`).
+  `tap_gate_tb` drives `rst_n` pulses of 5 ns while `tck` runs, shorter
+  than the minimum of interface 5.1, on the TAP side alone.
 - The register block decodes the engine and BIST launch itself for the
   read multiplexer, with the same conditions as `seq_config` and
   `bist_ctrl`. `regs_tb` checks the two against each other only through
   its own stand-ins for those units, and the top-level bench through the
   full block.
-- The reset busy flag is checked in the RTL benches and the netlist
-  runs of the top-level bench, and not on gates with delays:
-  `tap_gate_tb` models the TAP side alone and does not read the flag.
+- The reset busy flag is checked on gates with unit delays by
+  `tap_cross_gate_tb` (`tb/unit/tap_gate_run.sh`), which joins both sides
+  of the crossing. There each `rst_n` pin of the TAP side has a buffer of
+  its own, and the capture flop always sees the rise first, so the
+  opposite split is not simulated. Clock-tree skew is not modelled.
 - Mutants 29, 30 and 108 survive the draw. 108 is the fault that the
   earlier draw numbered 109, and `runs/r07_mutants.rst` argues that each
   changes no output.
@@ -194,8 +196,9 @@ Open in release 1.4 (`runs/r26_m1_reset_busy.rst`):
   exercised them. The scan-inserted databases are compared with it only
   through equiv.
 - Metastability: no simulation models it. The TAP side's reset
-  synchronizer is checked on gates with delays (`tb/unit/tap_gate_run.sh`),
-  where each flop samples its input exactly at the edge.
+  synchronizer and the reset busy flag are checked on gates with delays
+  (`tb/unit/tap_gate_run.sh`), where each flop samples its input exactly
+  at the edge.
 - DRC: the deck ran on 136 of the die's 676 windows, and markers of
   the 16 rules that stock blocks also break are not judged (S-M1r).
 - Scan: no ATPG was run, so there are no patterns and no fault coverage.
