@@ -49,8 +49,8 @@ Test                               Release 1.3 RTL                 Mended RTL
                                    states, BIST_STATUS 00000001
 ``tb/unit/tap_gate_run.sh``        not run                         PASS, 513 trials
 ``tap_gate_run.sh``, crossing      FAIL, 288 of 1,290 trials       PASS, 1,290 trials,
-run on gates                       (865 of 12,214 checks), every   12,214 checks
-                                   one with ``tck`` stopped
+run on gates, ``rst_n`` buffers    (865 of 12,214 checks), every   12,214 and 12,202
+in both orders                     one with ``tck`` stopped        checks
 ``make check-resets``              not run                         pass
 =================================  ==============================  ==========================
 
@@ -297,9 +297,7 @@ failed`` in 16 min 43 s beside S-M1r.
   default draw, so release 1.4 is not signed off (section 5).
 - Setup at SS has +2.5 ps and hold at FF +2.3 ps, thinner than C6's
   +5.4 and +3.7 ps.
-- The crossing run on gates gives the capture flop the earliest
-  ``rst_n`` pin, so a rise that reaches the busy chain first is not
-  simulated. No clock-tree skew is modelled, and metastability is not
-  simulated anywhere.
+- The crossing run on gates models no clock-tree skew, and
+  metastability is not simulated anywhere.
 - Not run: a release run, and the rtl check on C6's final database at
   this commit's configuration (its RTL is that of release 1.3).

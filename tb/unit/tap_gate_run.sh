@@ -44,30 +44,35 @@ synthesize tdls_reset_sync "$rtl/tdls_reset_sync.sv"
 
 # The crossing bench gives each rst_n pin of the TAP side a buffer of its
 # own, so that the pins see the rise 10 to 20 ps late and apart, as after
-# placement. A rise near a tck edge can then split the flops.
+# placement. A rise near a tck edge can then split the flops. The second
+# netlist hands the buffers out in reverse, so that the capture flop sees
+# the rise last instead of first.
 loads=$(grep -c '\.R(rst_n)' "$out/tap_command_tck.v")
 if [ "$loads" -lt 1 ]; then
   echo "FAIL tap_gate: no rst_n pin in the tap_command_tck netlist"
   exit 1
 fi
-awk -v loads="$loads" '
-  /\.R\(rst_n\)/ {
-    pin++
-    sub(/\.R\(rst_n\)/, ".R(rst_n_pin_" pin ")")
-  }
-  { print }
-  /^  wire rst_n;$/ {
-    for (i = 1; i <= loads; i++) {
-      printf "  wire rst_n_pin_%d;\n", i
-      printf "  \\$_BUF_ rst_n_buffer_%d (.A(rst_n), .Y(rst_n_pin_%d));\n", i, i
+for order in forward reverse; do
+  awk -v loads="$loads" -v order="$order" '
+    /\.R\(rst_n\)/ {
+      pin++
+      buffer = (order == "reverse") ? loads - pin + 1 : pin
+      sub(/\.R\(rst_n\)/, ".R(rst_n_pin_" buffer ")")
     }
-  }
-' "$out/tap_command_tck.v" > "$out/tap_command_tck_skewed.v"
-if [ "$(grep -c '\.R(rst_n_pin_' "$out/tap_command_tck_skewed.v")" -ne "$loads" ] \
-  || [ "$(grep -c 'rst_n_buffer_' "$out/tap_command_tck_skewed.v")" -ne "$loads" ]; then
-  echo "FAIL tap_gate: rst_n buffers not inserted"
-  exit 1
-fi
+    { print }
+    /^  wire rst_n;$/ {
+      for (i = 1; i <= loads; i++) {
+        printf "  wire rst_n_pin_%d;\n", i
+        printf "  \\$_BUF_ rst_n_buffer_%d (.A(rst_n), .Y(rst_n_pin_%d));\n", i, i
+      }
+    }
+  ' "$out/tap_command_tck.v" > "$out/tap_command_tck_$order.v"
+  if [ "$(grep -c '\.R(rst_n_pin_' "$out/tap_command_tck_$order.v")" -ne "$loads" ] \
+    || [ "$(grep -c 'rst_n_buffer_' "$out/tap_command_tck_$order.v")" -ne "$loads" ]; then
+    echo "FAIL tap_gate: rst_n buffers not inserted ($order)"
+    exit 1
+  fi
+done
 
 # The crossing before the reset busy flag has the port on neither side.
 tck_busy=0
@@ -122,15 +127,25 @@ echo "Crossing, RTL, zero delay:"
 grep -E "^(ERROR|PASS|FAIL)" "$out/cross_rtl.log" | head -8 | sed 's/^/  /'
 grep -q "^PASS" "$out/cross_rtl.log" || failed=1
 
-# shellcheck disable=SC2086
-iverilog -g2012 $busy_define -o "$out/cross_gate.vvp" -s tap_cross_gate_tb tb/unit/gate_cells.sv \
-  "$out/tap_command_tck_skewed.v" "$out/tap_command_clk.v" "$out/tdls_reset_sync.v" \
-  tb/unit/tap_cross_gate_tb.sv > "$out/cross_gate_build.log" 2>&1 \
-  || { cat "$out/cross_gate_build.log"; echo "FAIL tap_gate: crossing gate build"; exit 1; }
-timeout 300 vvp -n "$out/cross_gate.vvp" "$@" > "$out/cross_gate.log" 2>&1
-echo "Crossing, gates, unit delays:"
-grep -vE "^(VCD|.*\\\$finish)" "$out/cross_gate.log" | sed 's/^/  /'
-grep -q "^PASS" "$out/cross_gate.log" || failed=1
+# Gates with unit delays, both buffer orders side by side
+for order in forward reverse; do
+  # shellcheck disable=SC2086
+  iverilog -g2012 $busy_define -o "$out/cross_gate_$order.vvp" -s tap_cross_gate_tb tb/unit/gate_cells.sv \
+    "$out/tap_command_tck_$order.v" "$out/tap_command_clk.v" "$out/tdls_reset_sync.v" \
+    tb/unit/tap_cross_gate_tb.sv > "$out/cross_gate_${order}_build.log" 2>&1 \
+    || { cat "$out/cross_gate_${order}_build.log"; echo "FAIL tap_gate: crossing gate build ($order)"; exit 1; }
+done
+timeout 300 vvp -n "$out/cross_gate_forward.vvp" "$@" > "$out/cross_gate_forward.log" 2>&1 &
+forward_job=$!
+timeout 300 vvp -n "$out/cross_gate_reverse.vvp" "$@" > "$out/cross_gate_reverse.log" 2>&1 &
+reverse_job=$!
+wait "$forward_job" || true
+wait "$reverse_job" || true
+for order in forward reverse; do
+  echo "Crossing, gates, unit delays, rst_n buffers $order:"
+  grep -vE "^(VCD|.*\\\$finish)" "$out/cross_gate_$order.log" | sed 's/^/  /'
+  grep -q "^PASS" "$out/cross_gate_$order.log" || failed=1
+done
 
 if [ "$failed" -ne 0 ]; then
   echo "FAIL tap_gate"

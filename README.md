@@ -173,9 +173,9 @@ Open in release 1.4 (`runs/r26_m1_reset_busy.rst`):
   full block.
 - The reset busy flag is checked on gates with unit delays by
   `tap_cross_gate_tb` (`tb/unit/tap_gate_run.sh`), which joins both sides
-  of the crossing. There each `rst_n` pin of the TAP side has a buffer of
-  its own, and the capture flop always sees the rise first, so the
-  opposite split is not simulated. Clock-tree skew is not modelled.
+  of the crossing. Each `rst_n` pin of the TAP side has a buffer of its
+  own, in two orders, so that the capture flop sees the rise first in one
+  netlist and last in the other. Clock-tree skew is not modelled.
 - Mutants 29, 30 and 108 survive the draw. 108 is the fault that the
   earlier draw numbered 109, and `runs/r07_mutants.rst` argues that each
   changes no output.
