@@ -290,6 +290,14 @@ allows no open item. A local run of ``.ci/run`` from a fresh clone of
 commit fe22d18, with an empty home folder, printed ``ci: 9 passed, 0
 failed`` in 16 min 43 s beside S-M1r.
 
+S-M1b repeated the run without ``--record`` at commit 46860eb, after
+runs T-M1q to T-M1u and with the pending row restated. It took 37
+minutes and ended ``SIGNOFF OPEN tenaya_dls (not signed off): 28
+passed; open: rtl``, with the figures of S-M1 (setup +2.5 ps at SS,
+hold +2.3 ps at FF, 0 DRC violations). Its record group, not
+applicable in S-M1r since that run wrote the figures, compares them
+with ``runs/signoff.csv`` and passes, 21 of 21.
+
 7 Open
 ======
 

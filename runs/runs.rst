@@ -946,3 +946,13 @@ and end caps.
      - 0
      - n/a
      - ``r26_m1_reset_busy.rst``
+   * - S-M1b
+     - sign-off of M1 at commit 46860eb, rtl pending (tool): **SIGNOFF OPEN**, 28 groups pass, rtl open
+     - 93,540
+     - +2.5 (sign-off, SS)
+     - 0
+     - +2.3 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``r26_m1_reset_busy.rst``

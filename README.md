@@ -12,8 +12,8 @@ clipped in the last correcting pass of a run, shows a start written to
 `CTRL` to the read that follows the write, and takes the fabric reset on
 the TAP side of the clock crossing through one synchronizer. Since
 release 1.4 the `clk` side takes no TAP request while the TAP side's
-reset busy flag is high, so BIST never runs for a command reported as
-aborted. It is built by the full flow from its RTL.
+reset busy flag is high, so no BIST run completes for a command
+reported as aborted. It is built by the full flow from its RTL.
 
 ![Layout of run M1: the ten SRAM macros (u_ls line stores, u_ds delay stores, u_bs blur rows, u_ss statistics row), standard cells coloured by unit, and the notch](runs/layout.png)
 
@@ -31,9 +31,15 @@ empty build folder (run M1, 1 hour 59 minutes) built it, with no ECO
 (`runs/r26_m1_reset_busy.rst`). Its sign-off run S-M1r
 at commit fe22d18, whose files differ from release 1.4's only in the
 documents and run records, gives **SIGNOFF OPEN**: 27 groups pass, the
-lock among them, and the rtl check is open. Later commits edit only the
-README. The rtl check proves M1's database before scan insertion equal to the RTL (7 of 7) and fails on
-every database after it, although the same configuration passes C6's
+lock among them, and the rtl check is open. Later commits leave the
+RTL, constraints, flow and sign-off configuration as they are. They add
+the crossing run on gates to `tb/unit/tap_gate_run.sh`, restate the
+abort sentences of interface 5.1 and integration notes 4, and record
+runs T-M1q to T-M1u and the sign-off run S-M1b at commit 46860eb, which
+again gives SIGNOFF OPEN with 28 groups passing. The rtl check proves
+M1's database before scan insertion equal to the RTL (7 of 7) and fails
+with its default draw on every database after it, although two other
+draws pass M1's final database, the same configuration passes C6's
 scan-inserted placement and equiv proves M1's final netlist equal to
 its synthesized netlist. equiv, gatesim, the rtl check before scan, and
 the scan shift and BIST simulations on the final netlist stand in for
