@@ -406,10 +406,9 @@ test or run that covers it. Bench runs are named by their plusargs
    * - R6-2
      - The rtl check of the sign-off command, with its default draw,
        fails on every database of run M1 after scan insertion, with
-       registers of the same name on
-       both sides left without a partner, while it passes M1's database
-       before scan insertion and C6's scan-inserted placement with the
-       same configuration.
+       registers of the same name on both sides left without a partner,
+       while it passes M1's database before scan insertion and C6's
+       scan-inserted placement with the same configuration.
      - medium
      - None found. The item stands in ``signoff/pending`` as a fault of
        the command, and equiv (final netlist against synthesis), gatesim,
