@@ -292,8 +292,8 @@ register and TAP unit benches (`make unit-ci`), runs `signoff run
 signoff/tenaya_dls.toml --only lock,design,bench,mutants,coverage`,
 synthesizes and places the block, runs the floorplan, supply and SLVT
 checks on the placed database, and runs `signoff run --early` on it.
-`.ci/run` took 21 min 16 s on 8 threads from a fresh clone of commit
-2d60395, with an empty home folder.
+`.ci/run` took 20 min 47 s on 8 threads from a fresh clone of commit
+39ee003, with an empty home folder.
 
 `make signoff` rebuilds every result from the committed files: synthesis,
 floorplan, power grid, placement, clock tree, global and detailed route,
